@@ -1,0 +1,14 @@
+module posadas_clock_gate (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK(clk),
+    .ENA(en | ~rst_n),
+    .SE(test_en),
+    .GCLK(gclk)
+  );
+endmodule

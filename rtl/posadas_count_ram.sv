@@ -1,0 +1,12 @@
+module posadas_count_ram (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask,
+  output logic [63:0] rd_data
+);
+  assign rd_data = '0;
+endmodule
