@@ -1,3 +1,6 @@
+// Input skid buffer of the atom stream. atom_ready comes from a flop and is gated by the
+// pin-group reset copy, so no transfer is taken while the core is in reset. An accepted
+// atom_last closes the input until the count unit opens the next pass with pass_open.
 module posadas_atom_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,9 +17,59 @@ module posadas_atom_in (
   output logic        out_last,
   output logic        out_scatter
 );
-  assign atom_ready = 1'b0;
-  assign out_valid = 1'b0;
-  assign out_data = '0;
-  assign out_last = 1'b0;
-  assign out_scatter = 1'b0;
+
+  logic        ready_q;
+  logic        pass_active;
+  logic        take;
+  logic        head_load;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic        skid_scatter;
+  logic        skid_valid_next;
+  logic        pass_active_next;
+
+  assign atom_ready = ready_q & pin_rst_n;
+  assign take = atom_valid & atom_ready;
+  assign head_load = ~out_valid | out_ready;
+
+  // skid entry fills only when the head is held
+  assign skid_valid_next = head_load ? 1'b0 : (skid_valid | take);
+  assign pass_active_next = pass_open | (pass_active & ~(take & atom_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+      pass_active <= 1'b0;
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      ready_q <= pass_active_next & ~skid_valid_next;
+      pass_active <= pass_active_next;
+      skid_valid <= skid_valid_next;
+      if (head_load) begin
+        out_valid <= skid_valid | take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+        out_last <= skid_last;
+        out_scatter <= skid_scatter;
+      end else begin
+        out_data <= atom_data;
+        out_last <= atom_last;
+        out_scatter <= atom_scatter;
+      end
+    end
+    if (~head_load & ~skid_valid) begin
+      skid_data <= atom_data;
+      skid_last <= atom_last;
+      skid_scatter <= atom_scatter;
+    end
+  end
+
 endmodule

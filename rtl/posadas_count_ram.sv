@@ -1,3 +1,4 @@
+// Count memory around the 128x64 register-file macro, both clock pins on clk
 module posadas_count_ram (
   input  logic        clk,
   input  logic        rd_en,
@@ -8,5 +9,17 @@ module posadas_count_ram (
   input  logic [63:0] wr_mask,
   output logic [63:0] rd_data
 );
-  assign rd_data = '0;
+
+  fakeregfile_128x64 u_ram (
+    .rclk(clk),
+    .wclk(clk),
+    .ren_in(rd_en),
+    .raddr_in(rd_addr),
+    .wen_in(wr_en),
+    .waddr_in(wr_addr),
+    .wdata_in(wr_data),
+    .wmask_in(wr_mask),
+    .rdata_out(rd_data)
+  );
+
 endmodule

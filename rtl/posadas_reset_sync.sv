@@ -1,7 +1,20 @@
+// Reset synchronizer, asynchronous assertion and synchronous release
 module posadas_reset_sync (
   input  logic clk,
   input  logic arst_n,
   output logic rst_n_sync
 );
-  assign rst_n_sync = arst_n;
+
+  logic meta;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      meta <= 1'b0;
+      rst_n_sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      rst_n_sync <= meta;
+    end
+  end
+
 endmodule

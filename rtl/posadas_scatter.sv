@@ -1,3 +1,5 @@
+// Scatter writer. One record is held until its bank (offset[2:0]) is free of stream reads,
+// then written at row {half, offset[9:3]}; every held cycle is counted as a bank stall.
 module posadas_scatter (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,10 +14,37 @@ module posadas_scatter (
   output logic [63:0] bank_wr_data,
   output logic        stat_bank_stall
 );
-  assign in_ready = 1'b0;
-  assign idle = 1'b1;
-  assign bank_wr_en = '0;
-  assign bank_wr_addr = '0;
-  assign bank_wr_data = '0;
-  assign stat_bank_stall = 1'b0;
+
+  logic        held_valid;
+  logic [10:0] held_slot;
+  logic        blocked;
+  logic [7:0]  bank_select;
+
+  assign bank_select = 8'b1 << held_slot[2:0];
+  assign blocked = |(bank_select & bank_busy);
+  assign in_ready = ~held_valid | ~blocked;
+  assign idle = ~held_valid;
+
+  assign bank_wr_en = held_valid ? (bank_select & ~bank_busy) : 8'h00;
+  assign bank_wr_addr = {held_slot[10], held_slot[9:3]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      stat_bank_stall <= 1'b0;
+    end else begin
+      stat_bank_stall <= held_valid & blocked;
+      if (in_ready) begin
+        held_valid <= in_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready & in_valid) begin
+      held_slot <= in_slot;
+      bank_wr_data <= in_data;
+    end
+  end
+
 endmodule
