@@ -1,0 +1,99 @@
+# Clock tree and timing repair at both corners
+
+source [file join [file dirname [info script]] settings.tcl]
+load_stage place {SS FF}
+set block [ord::get_db_block]
+
+# The platform's clock wire estimate is for a thin layer; the tree runs on M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Memory clock pins off the tree
+# The tree builder would put the memories on a macro tree of their own and
+# clock them well before the flops, so their clock pins are taken off here.
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![is_block $inst]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+      lappend memory_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -sink_clustering_enable -repair_clock_nets
+
+# Memory clock pins onto the nearest leaf of their own tree
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clkbuf* [$inst getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+        incr buffers
+      }
+    }
+    if {$buffers == 0} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+foreach entry $memory_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [tree_leaves $root] {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+
+# Constraints again with the tree built, so port budgets follow it
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Setup at SS, hold at FF
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+
+# Hold in scan shift
+# The functional constraints hold scan_en low, so the scan paths get their
+# hold repair under the shift constraints, then the functional ones return.
+read_sdc $sdc_shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_sdc $sdc_func
+global_connect
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage cts

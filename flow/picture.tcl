@@ -1,0 +1,22 @@
+# Layout picture from a DEF, run in openroad with QT_QPA_PLATFORM=offscreen
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+set options {}
+foreach hidden {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
+  lappend options -display_option [list $hidden false]
+}
+
+# Optional heat map: "Placement Density" or "Estimated Congestion (RUDY)"
+if {[info exists ::env(HEAT_MAP)] && $::env(HEAT_MAP) ne ""} {
+  lappend options -display_option [list "Heat Maps/$::env(HEAT_MAP)" true]
+}
+
+save_image -width $width {*}$options $::env(IMAGE)

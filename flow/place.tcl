@@ -1,0 +1,38 @@
+# Global placement, scan chains, repair and detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+load_stage floorplan
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left $place_pad_left -pad_right $place_pad_right
+
+# Scan chains
+source [file join [file dirname [info script]] scan.tcl]
+save_stage 3_gpl
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
+  exit
+}
+
+# Electrical repair
+# A fanout limit gives scan_en and the other wide nets a buffer tree.
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+repair_design
+global_connect
+
+# Legal placement and setup repair at SS
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "place: scan_en drives [llength [get_pins -quiet -of_objects [get_nets scan_en] -filter {direction == input}]] pins"
+save_stage place

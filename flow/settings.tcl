@@ -1,0 +1,125 @@
+# Layout settings of posadas_clb, by stage
+
+# Kit and inputs
+set design posadas_clb
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef $lef_dir/fakeregfile_128x64.lef]
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib]
+
+set vt_flavors {LVT SLVT}
+set cell_groups {AO INVBUF OA SIMPLE SEQ}
+
+foreach {name variable} {RESULTS results NETLIST netlist SDC_FUNC sdc_func SDC_SHIFT sdc_shift} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Repair never picks these. DFFHQx4 has no scan twin, and the odd drive
+# strengths have poor pin access on the 7.5-track rows.
+set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp33_ASAP7* SDFL* DFFL* DHL* DLL* ICGx*DC_*}
+
+# Floorplan
+set target_utilization 0.46
+set aspect_ratio 1.6
+set site asap7sc7p5t
+set core_margin 2.16
+set row_height 0.27
+set site_width 0.054
+
+# Bands, as shares of the core height counted from the north edge
+set bank_row_top 0.28
+set bank_row_bottom 0.62
+set match_band_bottom 0.88
+
+# Bank row: four face-to-face pairs, pin edges facing a channel
+set bank_master fakeram_256x64
+set count_ram_master fakeregfile_128x64
+set bank_channel 10.0
+set bank_pair_gap 3.78
+set macro_halo 1.08
+set count_ram_pin_edge 0.40
+
+# Register file fence, centred under the bank row in the match band
+set srf_pattern u_srf.*
+set srf_density 0.65
+set srf_height_share 0.80
+set srf_region_type EXCLUSIVE
+
+# Pins: shares of the edge length
+set atom_span {0.04 0.42}
+set clock_span {0.44 0.56}
+set ring_span {0.60 0.96}
+set pair_span {0.30 0.70}
+set vertical_pin_layer M5
+set horizontal_pin_layer M6
+
+# Routing layers
+set signal_layers M1-M7
+set clock_layers M3-M7
+
+# Tap cells
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 10.8 0.30}
+set m6_strap {0.288 0.096 10.8 0.513}
+set m7_strap {0.544 0.224 21.6 2.0}
+set m8_strap {1.6 1.0 21.6 3.0}
+set m9_strap {1.6 1.0 21.6 3.0}
+set macro_m5_strap {0.12 0.072 2.16 0.50}
+
+# The memory grids stop short of the row cut so that the last rail below a
+# macro still meets the core straps.
+set macro_grid_halo 0.54
+
+# Via arrays from pdngen break the deck's cut spacing on these pairs.
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Scan
+set scan_chain_ports 20
+set scan_flops_per_chain 600
+set scan_exclude_pattern u_rst_*
+set scan_fixed_ports {ring_clk 0}
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# Placement
+set place_density 0.62
+set place_pad_left 0
+set place_pad_right 0
+set max_fanout 24
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pins {clk rclk wclk}
+set clock_wire_layer M5
+set setup_margin 0
+set hold_margin 10
+
+# Routing
+set grt_adjustments {M1 0.4 M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set antenna_iterations 5
+
+# Final
+# Fill goes in after routing, so no decap: its M1 can break spacing to wires.
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set layer_map $platform_dir/KLayout/asap7.lyt
+set gds_allow_empty {fake.*}
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_L_*.gds $platform_dir/gds/asap7sc7p5t_28_SL_*.gds]
+
+# Shared procedures
+source [file join [file dirname [info script]] common.tcl]
