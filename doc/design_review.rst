@@ -1,0 +1,160 @@
+=========================
+Posadas-CLB design review
+=========================
+
+The architecture was reviewed before design work by working concrete cases
+through it, and each fault below was shown with its failing case, fixed in the
+specification as stated, and given the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - The count memory was never cleared. From the third frame, and after
+       power-up or a core reset, counts added onto old end offsets, start(255)
+       overflowed, offsets wrapped and pairs were lost or false.
+     - The range fill writes each word of its half back as zero after reading
+       it, and after a core reset both halves are cleared before the first
+       count pass.
+     - bench runs random and core_reset against the model, and all runs at
+       gate level from random starts (memories filled at random)
+   * - N2
+     - high
+     - The stream's range fetch took the count memory's read port from the
+       count pass, which touches no bank. The count pass fell to about 870
+       records per 1,000 cycles.
+     - A range table of 256 × 11 bits in flops, filled from the count memory
+       between streams. The stream never reads the count memory, so the passes
+       lose cycles only to bank stalls.
+     - bench run workload (records_per_kcycle at least 999)
+   * - N3
+     - high
+     - Above 8 match units the 16-entry register file could not hold the
+       active group and the next (12 + 12 > 16), so every group switch stalled
+       the stream.
+     - Each unit's M0 register takes its stationary atom on the group's first
+       beat and holds it, so the entries are free at once and the next group
+       of up to 16 loads during the current one.
+     - bench run workload at the chosen MATCH_UNITS (pair_tests_per_kcycle at
+       least 950 a unit). A run at 12 units needs a build at that size and is
+       not made.
+   * - N4
+     - medium
+     - Eight tests a cycle hold only for full groups. Cells filled at a
+       Poisson mean of 4 give about 4 tests a beat.
+     - None in the architecture. The requirement is read as the array's
+       capacity, measured with each home cell at MATCH_UNITS atoms. The
+       Poisson figure is printed with no goal, and the interface specification
+       states the loss.
+     - bench run workload (pair_tests_per_kcycle and
+       pair_tests_poisson_per_kcycle)
+   * - N5
+     - medium
+     - The skid took records of the next pass before the block could start it,
+       so buffer waits and the scan fell inside measured passes (about 250
+       records per 1,000 cycles).
+     - An accepted atom_last clears atom_ready, and only a registered "pass
+       open" from the count unit sets it again.
+     - testbench assertion in all runs (no record between atom_last and the
+       next pass opening), bench run workload
+   * - L1
+     - high
+     - A core reset during a scatter pass left the block counting scatter
+       passes and scattering count passes for good, with equal record counts,
+       so nothing was flagged.
+     - New port atom_scatter. A pass of the wrong kind is dropped, and after a
+       core reset records are dropped through the next atom_last before a
+       count pass is taken.
+     - bench run core_reset (reset after record 300 of a scatter pass, then
+       three full frames), bench run sizes (wrong kind)
+   * - L2
+     - high
+     - Handshake data was not held stable. A ring write during a pending apply
+       mixed two sets, a ring reset cleared the shadow under a pending
+       request, and a core reset cleared the snapshot while the ring copied
+       it.
+     - Transfer register without reset, loaded at request. The core copies it
+       to a pending register and acknowledges at once. Snapshot register
+       without reset, its core half on the ring reset synchronized to clk. A
+       new request only once the acknowledge is low.
+     - bench runs config and ring_reset, bench run core_reset (inside each
+       handshake window)
+   * - L3
+     - medium
+     - A scatter pass that moved an atom across a cell boundary gave
+       decreasing end offsets, a range of 65,535 atoms and a stall of about
+       460,000 cycles, with no flag.
+     - The range fill checks that end offsets never decrease and that the
+       last equals the record count. A failing frame is flagged, streams
+       nothing and sends its single pair_last beat.
+     - bench run sizes (one and two atoms moved, flag, single beat, frame
+       time no longer than a good frame's)
+   * - L4
+     - medium
+     - atom_ready and pair_valid came from flops reset synchronously, so a
+       transfer completed on the first clock edge of a core reset.
+     - Both are ANDed with the asynchronously asserted synchronized core
+       reset, a copy beside each pin group.
+     - bench run core_reset (rst_n asserted between edges with atom_valid and
+       pair_ready high)
+   * - L5
+     - medium
+     - Clock-gated registers (ring configuration, pair FIFOs, status counters)
+       never saw their synchronous reset, because their gates stayed closed
+       during reset.
+     - Each clock gate's enable includes its domain's reset.
+     - four-state reset simulation, gate-level runs from random starts, bench
+       runs core_reset and ring_reset (read back shadow, status and pair
+       output)
+   * - B1
+     - high
+     - The pair-FIFO credit loop (about eight cycles) was longer than the
+       four-entry FIFOs, so the stream issued 4 beats in 8 cycles even with no
+       pair passing.
+     - FIFOs deeper than the loop (12 entries), carried into the size and
+       area tables.
+     - bench runs backpressure (threshold 0 and a wide threshold) and workload
+       (credit_stall_cycles)
+   * - B2
+     - medium
+     - Sizing moves MATCH_UNITS to 11 or 12, where the register file could not
+       double-buffer and the match band as drawn ran at about 81%.
+     - M0 hold (see N3), and the match band is redrawn for the chosen unit
+       count at the first floorplan.
+     - runs/ record of the first synthesis (logic cells by unit), floorplan
+       check in CI (utilization at the first global placement)
+   * - B3
+     - medium
+     - The area did not follow from the first estimate's own factors
+       (7,536 um², not 6,900), so the outline sat at 48%, not 46%.
+     - The basis is stated (synthesized standard-cell area plus macros over
+       core area), the flop tally redone, and band heights given as shares
+       until RTL freeze.
+     - floorplan check in CI (utilization against 46%), with sign-off's
+       core_area_um2 and utilisation_pct
+   * - B4
+     - medium
+     - The 50,000 cells mixed synthesis and post-layout counts, and the buffer
+       allowance was already spent on macro-input hold, scan hold and port
+       buffers.
+     - 50,000 is logic cells of the synthesized netlist, buffers and ties
+       aside. Buffers have their own budget, and MATCH_UNITS is chosen on
+       logic cells.
+     - runs/ records of the first synthesis and the first routed run (logic
+       cells, buffers by kind)
+   * - B5
+     - low
+     - M7 is vertical, so the bus's west-east run had only M6, and repeaters
+       in the bank channels added congestion with no timing need.
+     - The bus runs on M6 alone from a strong buffer, with no repeaters, and
+       other nets are kept off its tracks over the bank row.
+     - runs/ record of the first global route (congestion in the bank
+       channels), sign-off timing at SS on the stage-to-stage paths (delay and
+       slew)

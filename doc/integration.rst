@@ -1,0 +1,191 @@
+==============================
+Posadas-CLB integration notes
+==============================
+
+Posadas-CLB is delivered as one flat hard macro, ``posadas_clb``, and the node
+chip carries four identical copies, each feeding a quarter of the interaction
+pipelines. These notes cover what the chip needs in order to place, connect,
+time and power the block. Port behaviour is given in the interface
+specification, and the block's internals in the Posadas-CLB specification.
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block with the SRAM macros merged
+   * - LEF
+     - outline, pins and obstructions, with M1 to M7 blocked except at pins
+       and the M8 and M9 supply straps as pins
+   * - Liberty, SS
+     - 0.63 V, 100 C, written from the routed block with extracted parasitics
+   * - Liberty, FF
+     - 0.77 V, 0 C, for hold at the chip level, written in a session of its
+       own
+   * - netlist
+     - the final netlist, with scan stitched
+   * - SPEF
+     - extracted parasitics of the routed block, for flat timing at the chip
+   * - SDC
+     - the block's constraints in both modes (``func`` and ``shift``)
+
+The Liberty views are written from an SDC without ``set_driving_cell``, so that
+the clock port's driver is not counted into each arc. The SRAM views in the
+kit are typical only and we derate them by 10%. Any arc of the block's Liberty
+that runs through an SRAM is therefore an estimate.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Place
+   * - north
+     - ``atom_valid``, ``atom_ready``, ``atom_data``, ``atom_last``,
+       ``atom_scatter``
+     - west half
+   * - north
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+     - centre
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
+     - east part
+   * - south
+     - ``pair_valid``, ``pair_ready``, ``pair_data``, ``pair_mask``,
+       ``pair_last``, ``scan_out``
+     - centre
+   * - west
+     - ``fr_in[255:0]``
+     - at the height of the bank row, on M6
+   * - east
+     - ``fr_out[255:0]``
+     - at the height of the bank row, on M6
+
+Port budgets are set for abutted or nearby neighbours and count from the mean
+clock arrival at the block's port registers. The chip's clock skew between a
+neighbour's registers and the block's therefore comes out of the outside
+share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Interface
+     - Outside the block
+     - Minimum delay
+   * - atom input, in and out
+     - 450 ps
+     - 0 ps
+   * - pair output, in and out
+     - 500 ps
+     - 0 ps
+   * - ``fr_in``, ``fr_out``
+     - 400 ps each
+     - 0 ps
+   * - ring, in and out
+     - 4.0 ns of 10 ns
+     - 0 ps
+
+The block meets hold at FF against a neighbour path of 0 ps on all ports.
+
+Clocks
+======
+
+``clk`` (1.0 ns) enters at the north centre, and ``ring_clk`` (10 ns) in the
+east part of the north edge. The two are asynchronous, and the block needs no
+phase relation between them. Neither clock is divided or generated inside the
+block. The SRAM clock pins hang on the register tree of ``clk``, and the
+block's insertion delay is in its Liberty views for the chip to balance
+against. In scan shift both clocks run at 10 ns.
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are active low. Either may be asserted and
+released at any time and in either order, with no relation to the other clock.
+Each is synchronized inside the block, and the chip needs no synchronizer of its
+own. Hold each low for at least two cycles of its own clock.
+
+``atom_ready`` and ``pair_valid`` fall as soon as ``rst_n`` falls, through a
+short path inside the block. To stop a transfer at a given ``clk`` edge,
+``rst_n`` must fall at least one clock period before that edge. The block's
+constraints bound all paths from ``rst_n`` to one core period.
+
+A core reset abandons the frames in flight, and their ``pair_last`` beats are
+not sent. The pair receiver must treat a core reset as the end of any frame it
+was receiving, and the atom sender must expect the records up to its next
+``atom_last`` to be dropped. After a core reset the block comes up
+unconfigured. Software writes APPLY over the ring once (the ring shadow
+survives), and ``atom_ready`` rises once the count memory is clear. A ring
+reset alone leaves the data path running.
+
+Force-return bus
+================
+
+The bus passes through exactly two register stages on ``clk``, so ``fr_out``
+equals ``fr_in`` two cycles later. It has no reset and no enable and keeps
+running through either reset. Bit k of ``fr_in`` and of ``fr_out`` sit at the
+same height on the west and east edges, on M6, in the same order and pitch, so
+that blocks in a row line up when abutted.
+
+Each side has 400 ps outside the block. On the west side that covers the
+neighbour's clock to output and the wire to ``fr_in``. On the east side it
+covers the wire from ``fr_out`` and the neighbour's setup. Inside, the bus
+uses about 545 ps from ``fr_in`` to the first stage and 510 ps from the second
+stage to ``fr_out``, and crosses the bank row on M6 between the stages.
+
+Register ring
+=============
+
+Nodes are daisy-chained, ``ring_out`` of one node to ``ring_in`` of the next,
+and the last node's ``ring_out`` returns to the ring controller. Each node adds
+one ``ring_clk`` register stage. A request reaches the node whose position in
+the chain equals its hop count, counting the first node as 0. The chip's ring
+order therefore fixes each binner's hop. All four binners read the same ID, and
+software tells them apart by hop. While a node's ring reset is asserted its
+``ring_out`` is 0, which the next node forwards as an invalid flit.
+
+Scan
+====
+
+The block has 20 chains (``scan_in[19:0]`` on the north edge and
+``scan_out[19:0]`` on the south). Chain 0 runs on ``ring_clk`` and chains 1 to
+19 on ``clk``, and no chain mixes clocks. Shift runs both clocks at 10 ns with
+``scan_en`` high. ``scan_en`` is held low in functional mode, and it also forces
+all clock gates open. The block buffers ``scan_en`` inside, and the chip drives
+it as one pin. The ten reset synchronizer flops are not scanned. The length
+of each chain is recorded once the chains are stitched.
+
+Supplies and IR drop
+====================
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps. The chip connects
+to the M9 straps from above. Signals use M1 to M7 only.
+
+The static drop limit is 3% of the supply on each rail (21 mV at 0.7 V),
+counted from the bumps to the cells, and the drops of the chip's grid and of
+the block add. The block takes 1% of each rail (7 mV), measured from its own
+M9 pins at the power of the workload run, and leaves 2% (14 mV) for the chip's
+grid and bumps above the block. The block's power assumes 3 mW for each of the
+eight banks and 4 mW for the count memory, both estimates. The macros alone
+draw about 40 mA a rail.
+
+Still open
+==========
+
+* ``MATCH_UNITS``, and with it the outline, which is fixed at RTL freeze,
+* the final pin coordinates and the M8 and M9 strap pitch,
+* the block's power and static drop from the routed run,
+* the Liberty, LEF and GDS of a signed-off run, which are not built yet,
+* scan chain membership and lengths,
+* characterised SRAM views, without which the macro figures stay
+  estimates.

@@ -1,0 +1,583 @@
+===================================
+Posadas-CLB interface specification
+===================================
+
+This document gives what is seen at the ports and registers of
+``posadas_clb``, closely enough for a testbench to check it. The block takes
+frames of atoms on the atom stream, returns the passing pairs of each frame on
+the pair output, passes the force-return bus through, and is configured and
+read over the register ring. How the block is built is in the Posadas-CLB
+specification.
+
+Ports
+=====
+
+The top has the parameters ``MATCH_UNITS`` (8 unless synthesis sets it, 6 to
+12) and ``SCAN_CHAINS`` (20). All data ports are sampled and driven on the
+rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 12 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``atom_valid``
+     - in
+     - 1
+     - ``clk``
+     - a record is offered
+   * - ``atom_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the record at this edge
+   * - ``atom_data``
+     - in
+     - 64
+     - ``clk``
+     - {index[9:0], z[17:0], y[17:0], x[17:0]}, x in bits [17:0]
+   * - ``atom_last``
+     - in
+     - 1
+     - ``clk``
+     - last record of a pass
+   * - ``atom_scatter``
+     - in
+     - 1
+     - ``clk``
+     - pass kind, 0 count and 1 scatter
+   * - ``pair_valid``
+     - out
+     - 1
+     - ``clk``
+     - a beat is offered
+   * - ``pair_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver takes the beat at this edge
+   * - ``pair_data``
+     - out
+     - 44
+     - ``clk``
+     - lane 0 in [21:0], lane 1 in [43:22]
+   * - ``pair_mask``
+     - out
+     - 2
+     - ``clk``
+     - bit k is set when lane k holds a pair
+   * - ``pair_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a frame
+   * - ``fr_in``
+     - in
+     - 256
+     - ``clk``
+     - force-return bus from the west
+   * - ``fr_out``
+     - out
+     - 256
+     - ``clk``
+     - ``fr_in`` delayed by two ``clk`` cycles
+   * - ``ring_in``
+     - in
+     - 48
+     - ``ring_clk``
+     - ring flit in
+   * - ``ring_out``
+     - out
+     - 48
+     - ``ring_clk``
+     - ring flit out, one register stage
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - low in functional mode, test enable of all clock gates
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     -
+     - chain inputs, unread in RTL
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     -
+     - chain outputs, tied low in RTL and driven by the chains once stitched
+
+Atom stream
+===========
+
+A record is transferred at a rising edge of ``clk`` at which ``atom_valid``
+and ``atom_ready`` are both high. ``atom_ready`` comes from a flop and does not
+depend on ``atom_valid``. The sender may lower ``atom_valid`` between records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits of ``atom_data``
+     - Field
+     - Meaning
+   * - [17:0]
+     - x
+     - unsigned fixed point, the box is [0, 2^18)
+   * - [35:18]
+     - y
+     - as x
+   * - [53:36]
+     - z
+     - as x
+   * - [63:54]
+     - index
+     - atom index, used only by the home-cell rule
+
+Frames and passes
+-----------------
+
+A frame is a count pass (``atom_scatter`` 0) followed by a scatter pass
+(``atom_scatter`` 1) of the same records, 1 to 1,024 of them. The order of the
+records in the scatter pass may differ from the count pass. ``atom_last`` is
+set on the last record of each pass, and ``atom_scatter`` is held the same on
+all records of a pass. The block takes the kind of a pass from its first
+record.
+
+After the block accepts a record with ``atom_last``, ``atom_ready`` is low at
+least until the next pass opens. A pass opens as follows:
+
+* the first count pass after a core reset, once the count memory has been
+  cleared (STATUS bit 3 low) and a configuration has been applied,
+* a scatter pass, once the scan of its count pass has finished (about 70
+  cycles),
+* any other count pass, once the previous frame has started to stream and no
+  apply is pending. A frame starts to stream once its range fill has run and
+  the frame before it has ended (its ``pair_last`` beat accepted).
+
+No record is accepted between an accepted ``atom_last`` and the opening of the
+next pass. Inside a pass, ``atom_ready`` stays high except for cycles lost to
+bank conflicts in the scatter pass.
+
+Example: a frame of three records is sent as count records A, B, C (C with
+``atom_last``), then scatter records C, A, B (B with ``atom_last``). The sender
+sees ``atom_ready`` drop after C and rise again once the scan is done.
+
+Errors and dropped records
+--------------------------
+
+Errors are counted and never hang the block. Each dropped record adds one to
+DROPS[15:0], and a dropped record's ``atom_last`` still ends its pass.
+
+* A record beyond the 1,024th of a pass is dropped. The frame goes ahead with
+  its first 1,024 records of each pass.
+* A pass of the wrong kind (a scatter pass when a count pass is expected, or
+  the reverse) is dropped whole, and the block goes on expecting the same
+  kind.
+* After a core reset, records are dropped up to and including the next
+  ``atom_last``, and the block then expects a count pass.
+
+A frame is flagged bad when its scatter pass has a different number of records
+from its count pass, when its end offsets (defined below) decrease in cell
+order, or when its last end offset differs from the record count. A bad frame
+streams nothing, sends exactly one beat with ``pair_mask`` 0 and ``pair_last``
+1, and adds one to FRAMES[31:16].
+
+Passes with equal record counts but different records are caught only when
+they break this range check. Such a frame is streamed as the banks hold it. A
+slot written twice keeps the last record written, and a slot that the scatter
+pass did not write holds what the last frame in that half left there (unknown
+after power-up). A testbench should therefore build its mismatch cases so that
+the range check fails, or so that all slots in the half were written by an
+earlier frame.
+
+Cells, slots and pair tests
+===========================
+
+These are the reference model's definitions. The configuration gives n_x, n_y
+and n_z (see Configuration) and the threshold.
+
+Each record maps to a cell::
+
+   c_a  = (p_a * n_a) >> 18          for a in x, y, z, so c_a < n_a
+   cell = c_x + n_x * (c_y + n_y * c_z)
+
+Home cells have c_x in 1..n_x−2, c_y in 1..n_y−2 and c_z in 0..n_z−2. The
+other cells form the import layer. The half shell of home cell (x, y, z) is
+five rows of consecutive cells: (x..x+1, y, z), (x−1..x+1, y+1, z), and
+(x−1..x+1, y−1..y+1, z+1) as three rows.
+
+Frame f uses half f mod 2, counting frames from 0 after a core reset. Passes
+dropped whole do not count, and flagged frames do. With count(c) the number of
+count-pass records in cell c, start(c) is the sum of count over the cells below
+c. The scatter pass gives each record the slot::
+
+   slot = {half, start(cell) + k}
+   k    = number of records of that cell earlier in the scatter pass
+
+The slot is 11 bits, {half, offset[9:0]}. end(c) is start(c) plus the number
+of scatter-pass records in c, with end(−1) = 0. The atoms of a row of cells
+first..last are those at offsets [end(first − 1), end(last)).
+
+For each home cell h, its atoms are split into groups of ``MATCH_UNITS``
+consecutive offsets from end(h − 1). Each stationary atom s of a group is
+tested against each streamed atom t of the five rows (one pair test)::
+
+   d_a  = |s_a - t_a|                               (exact)
+   q_a  = min(511, (d_a + 511) >> 9)                (round up, saturate)
+   sum  = q_x^2 + q_y^2 + q_z^2                     (20 bits)
+   pass = sum <= threshold
+
+When t lies in the home cell (offset in [end(h − 1), end(h))), the pair also
+needs index(s) < index(t). A passing pair leaves as {slot(s), slot(t)}. The
+records tested are those read from the banks.
+
+Example: with threshold 0 only atoms at identical positions pass, and inside
+the home cell only in the direction of rising index. A threshold of
+3 × 511² = 783,363 or more passes all pair tests, subject to the home-cell
+rule.
+
+Pair output
+===========
+
+A beat is transferred at a rising edge of ``clk`` at which ``pair_valid`` and
+``pair_ready`` are both high. While ``pair_valid`` is high and ``pair_ready``
+low, the beat (``pair_data``, ``pair_mask``, ``pair_last``) holds steady.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits of ``pair_data``
+     - Meaning
+   * - [10:0]
+     - lane 0, streamed slot
+   * - [21:11]
+     - lane 0, stationary slot
+   * - [32:22]
+     - lane 1, streamed slot
+   * - [43:33]
+     - lane 1, stationary slot
+
+A lane holds a pair only when its bit of ``pair_mask`` is set. A beat carries
+one or two pairs in any lane. The beats of one frame together carry each
+passing pair of that frame once, and the order of pairs within a frame is
+free. Frames leave in the order they were received. ``pair_last`` marks the
+last beat of each frame, good or bad, and that beat may carry pairs. A frame
+with no passing pair, and a bad frame, sends a single beat with ``pair_mask`` 0
+and ``pair_last`` 1. A beat with ``pair_mask`` 0 and ``pair_last`` 0 is never
+sent.
+
+Pair-test rate
+--------------
+
+The match array makes ``MATCH_UNITS`` pair tests a cycle only when all groups
+are full. A home cell of k atoms takes ceil(k / ``MATCH_UNITS``) groups, and
+each group streams the whole half shell. Part-filled groups therefore cost time.
+With cells filled at a Poisson mean of 4 and 8 units, a group holds about 4
+atoms on average, and the array makes about 4 tests a cycle. The workload run
+prints that rate with no goal beside the full-group figure.
+
+Register ring
+=============
+
+``ring_out`` is a register on ``ring_clk``. At each ``ring_clk`` edge the node
+takes the flit on ``ring_in`` and drives the result on ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [47]
+     - valid
+     - the flit carries a request
+   * - [46]
+     - write
+     - 1 write, 0 read
+   * - [45]
+     - done
+     - a node has executed the request
+   * - [44:40]
+     - hop
+     - nodes still to pass before the target
+   * - [39:32]
+     - address
+     - register address at the target
+   * - [31:0]
+     - data
+     - write data, or read data once done
+
+When valid is set, done is clear and hop is 0, the node executes the request.
+A write stores data into the register at the address, and a read replaces data
+with the register's value. Done is then set and the other fields are kept.
+When valid is set, done is clear and hop is not 0, hop is decremented and the
+rest is kept. Any other flit, invalid ones included, is forwarded unchanged.
+Example: in a chain of four nodes, a read with hop 2 passes the first two
+nodes, is executed by the third, and returns with done set after four
+``ring_clk`` cycles.
+
+Registers
+---------
+
+Fields not listed read 0 and ignore writes. Writes to read-only registers and
+to unused addresses are ignored, and unused addresses read 0. Counters are 16
+bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 8 64
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - [31:16] 0xC1B0, [15:8] 0x01 (revision), [7:0] ``MATCH_UNITS``
+   * - 0x01
+     - GRID
+     - RW
+     - [7:0] n_x, [15:8] n_y, [23:16] n_z. Reset 0
+   * - 0x02
+     - THRESHOLD
+     - RW
+     - [19:0] buffered-cutoff threshold. Reset 0
+   * - 0x03
+     - APPLY
+     - W, R
+     - Write with data[0] 1 asks for the shadow GRID and THRESHOLD to be
+       applied, and a write with data[0] 0 does nothing. Read: [0] apply
+       wanted (written, request not yet raised), [1] apply request up, [2]
+       synchronized acknowledge
+   * - 0x04
+     - STATUS
+     - RO
+     - [0] configured, [1] last apply refused, [2] apply pending in the core,
+       [3] clearing the count memory after a core reset
+   * - 0x05
+     - ACTIVE_GRID
+     - RO
+     - active n_x, n_y, n_z, laid out as GRID
+   * - 0x06
+     - ACTIVE_THRESHOLD
+     - RO
+     - active threshold, laid out as THRESHOLD
+   * - 0x07
+     - FRAMES
+     - RO
+     - [15:0] frames ended (``pair_last`` beats accepted), [31:16] frames
+       flagged bad
+   * - 0x08
+     - DROPS
+     - RO
+     - [15:0] records dropped, [31:16] configurations refused
+   * - 0x09
+     - STALLS
+     - RO
+     - [15:0] scatter cycles lost to bank conflicts, [31:16] stream cycles
+       held for pair credit
+
+Configuration
+-------------
+
+GRID and THRESHOLD form a shadow in the ring domain. Writing them changes
+nothing in the core until the set is applied.
+
+A write to APPLY with data[0] 1 sets "apply wanted". At the first
+``ring_clk`` edge at which apply is wanted and the handshake is idle (request
+and synchronized acknowledge both low), the node copies GRID and THRESHOLD into
+the transfer register, raises the request and clears "apply wanted". The copy
+takes the shadow as it stood before that edge, so a write executed at the same
+edge goes into the next apply. The earliest such edge is the one after the
+APPLY write. The core copies the transfer register into its pending register
+when it sees the request, and acknowledges. The ring drops the request when it
+sees the acknowledge, and the core drops the acknowledge when it sees the
+request low.
+
+A pending set is applied at the next drained frame boundary. While a set is
+pending, no new count pass opens. A scatter pass still opens for a frame whose
+count pass has been accepted, and the frames already taken run to the end. The
+block is drained when no pass is in progress, no scattered frame waits to
+stream, the stream engine is idle and the last ``pair_last`` beat has been
+accepted. The set is then checked:
+
+   n_x ≥ 3, n_y ≥ 3, n_z ≥ 2 and n_x · n_y · n_z ≤ 256
+
+A valid set becomes the active configuration (STATUS configured 1, refused 0).
+An invalid set is refused. The active set is unchanged, STATUS refused is 1
+and DROPS[31:16] goes up by one. The pending set is then cleared and passes may
+open. Example: GRID 0x00040808 (n_x 8, n_y 8, n_z 4) is valid with 256
+cells, and GRID 0x00050808 (320 cells) is refused. A refused set leaves an
+unconfigured block unconfigured, with ``atom_ready`` held low.
+
+Status and snapshot
+-------------------
+
+Registers 0x04 to 0x09 read the ring's copy of the status. The snapshot
+handshake refreshes the copy continuously, raising a new request as soon as the
+previous one has completed. The core copies all its status into the snapshot
+register on one ``clk`` edge, and the fields of one snapshot agree with each
+other. An event on the edge of a copy is in that snapshot or the next, and the
+order is free. Once the core's counters stop changing, all status registers
+show the final value within 16 ``ring_clk`` cycles. After a ring reset the
+copy reads 0 until the first snapshot completes.
+
+The counters are in the core. A core reset clears them, and a ring reset
+leaves them running.
+
+Force-return bus
+================
+
+At each rising edge of ``clk``, ``fr_out`` takes the value that ``fr_in`` had
+two edges before. The two stages have no reset and no enable. The bus keeps
+running through either reset and holds unknown values for the first two
+cycles after power-up. In shift mode its flops are part of the scan chains.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - one cell on back-to-back records in the count pass
+     - Each record counts. The count pass takes one record a cycle with no
+       stall, and count(c) is the number of records of c. The same holds for
+       different cells of one count-memory word (cells 4k to 4k+3).
+   * - one cell on back-to-back records in the scatter pass
+     - The record that arrives k-th in that cell (from 0) gets offset
+       start(c) + k. Slots, and therefore the pairs, are fixed exactly by the
+       order of arrival, and the bypass costs no cycle.
+   * - scatter write and stream read on one bank in one cycle
+     - The stream read is served. The scatter write retries in the next
+       cycle, STALLS[15:0] goes up by one for each cycle lost, and no record
+       is lost. The input stalls once the skid is full.
+   * - scatter write and stationary load on one bank in one cycle
+     - The stationary load is served, and the scatter behaves as above.
+   * - stream read and stationary load on one bank in one cycle
+     - The stream read is served and the load retries. Only the pair-test rate
+       shows it.
+   * - scatter of frame f+1 and stream of frame f
+     - They use different halves of the banks and do not meet on a row.
+       The count pass of frame f+2 opens only after the stream of frame f has
+       ended.
+   * - count memory during count, scan, scatter, range fill and clearing
+     - These do not overlap in time, and neither memory port is shared
+       between them. The count and scatter passes do not wait for the count
+       memory.
+   * - ring write to GRID or THRESHOLD while an apply is in progress or
+       pending
+     - The write changes only the shadow. The core applies the set copied when
+       the request rose, whole, and the write goes into the next apply.
+   * - APPLY write while the handshake is busy
+     - "Apply wanted" is set, and a new request rises once the handshake is
+       idle, carrying the shadow as it stands then. Several such writes give
+       one further apply.
+   * - a second set reaching the core while one is pending
+     - The later set replaces the pending one, and only the later set is
+       checked and applied (or refused) at the boundary.
+   * - snapshot and a counter event on the same ``clk`` edge
+     - The event shows in this snapshot or the next. The order is free.
+
+Resets
+======
+
+Each reset asserts asynchronously and is released synchronously, two edges of
+its own clock after it rises. Hold each reset low for at least two cycles of
+its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Effect on
+     - Core reset (``rst_n``) alone
+     - Ring reset (``ring_rst_n``) alone
+   * - ports in reset
+     - ``atom_ready`` and ``pair_valid`` are low from the moment ``rst_n``
+       falls, and no transfer happens at any edge while it is low
+     - ``ring_out`` is 0 from the first ``ring_clk`` edge after
+       ``ring_rst_n`` falls, and flits presented from that edge on are lost
+   * - frames in flight
+     - abandoned, with no further beat and no ``pair_last`` for them
+     - run on unchanged
+   * - configuration
+     - the active set becomes unconfigured and the pending set is cleared,
+       while the ring shadow and the transfer register survive
+     - GRID, THRESHOLD and "apply wanted" return to 0, the active set is kept
+   * - apply handshake
+     - a request still up from the ring is taken again after the reset
+     - a request withdrawn by the reset leads to the set being applied whole
+       or not at all
+   * - status
+     - counters return to 0 and STATUS shows configured 0 and clearing 1,
+       which the copy shows after the next snapshot
+     - the copy reads 0 until the first snapshot completes, and the counters
+       keep running
+   * - snapshot handshake
+     - keeps running, so a snapshot in progress completes
+     - reset on both sides
+   * - count memory
+     - both halves cleared (128 cycles, STATUS bit 3) before the first pass
+     - untouched
+   * - force-return bus
+     - unaffected
+     - unaffected
+
+First access after a core reset
+-------------------------------
+
+In the first cycle after ``rst_n`` rises ``atom_ready`` is low. It rises once
+the count memory is clear and a configuration has been applied. The shadow
+survives the reset, and a single write of APPLY is enough. If an apply request
+was still up, the block may come up configured without one. A testbench
+therefore reads STATUS and writes APPLY when configured is 0. The first records
+taken are then dropped up to and including the next ``atom_last``, and the
+first frame after the reset uses half 0.
+
+Example: the sender had sent the count pass of frame F when the reset came, and
+after the reset it sends the scatter pass of F, then frames G and H. The
+scatter pass of F is dropped by the rule above, and G is the first frame. A
+sender that starts afresh with frame F after the reset loses F instead. Its
+count pass is dropped by the rule above and its scatter pass as the wrong
+kind.
+
+``pair_valid`` stays low after the reset until the first frame has streamed.
+
+First access after a ring reset
+-------------------------------
+
+The synchronized ring reset is released at the second ``ring_clk`` edge after
+``ring_rst_n`` rises. Flits presented up to that edge are lost, and the flit
+presented at the next edge is executed. The status registers read 0 until the
+first snapshot completes.

@@ -1,0 +1,779 @@
+=========================
+Posadas-CLB specification
+=========================
+
+Posadas-CLB is one of the four cell-list binners of the molecular-dynamics
+node chip, and feeds a quarter of its pairwise-interaction pipelines. It
+receives each frame of atoms twice on a 64-bit valid/ready stream, sorts the
+atoms by cell into eight cell-memory banks, and then streams the half shell of
+each home cell past an array of match units. Pairs whose rounded squared
+distance is within the programmed buffered cutoff leave on a valid/ready link,
+up to two a cycle. A 256-bit force-return bus of the interaction pipelines
+crosses the block through two register stages, and a daisy-chained register
+ring on its own clock carries configuration and status.
+
+The block is one flat hard macro (``posadas_clb``) in ASAP7 with about 50,000
+logic cells and nine SRAM macros, closed at 1.0 GHz at SS (0.63 V, 100 C) with
+OCV. What is seen at the ports and registers, including the exact definition
+of cells, slots and pair tests, is given in the interface specification. This
+document covers how the block is built.
+
+Data flow
+=========
+
+Data flows from the north edge to the south edge. A record enters the input
+skid, and the hasher turns its coordinates into a cell number. In the count
+pass each record increments its cell's 16-bit field in the count memory, and
+a prefix scan then turns the counts into start offsets. In the scatter pass
+the same records arrive again, each one takes its cell's running offset and
+is written to that slot of the cell-memory banks. The atoms of a cell thus end
+up at consecutive offsets.
+
+Once a frame is scattered, the range fill copies the frame's end offsets into
+the range table and clears its half of the count memory. The stream engine
+then walks the home cells. For each group of up to ``MATCH_UNITS`` atoms of a
+home cell it loads the stationary register file, and streams the atoms of the
+five half-shell rows past the match units at one atom a cycle, broadcast to all
+units. Each unit holds one stationary atom and tests it against each streamed
+atom. Passing pairs collect in a FIFO per unit, and the pair output picks two
+a cycle onto the output link.
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Instance
+     - Unit
+     - Function and pipeline
+   * - ``u_atom_in``
+     - input skid
+     - Two-entry skid buffer, so that ``atom_ready`` comes from a flop. An
+       accepted ``atom_last`` clears ready, and only the registered "pass
+       open" from ``u_count`` sets it again. No record of the next pass is
+       therefore taken before the block can run it.
+   * - ``u_hash``
+     - cell hasher
+     - Three stages. Per axis c = (p × n) >> 18 (an 18 × 8 multiply), then
+       cell = c_x + n_x·(c_y + n_y·c_z). Any record maps to a valid cell.
+   * - ``u_count``
+     - counter and scan
+     - In the count pass it does a read-modify-write of the cell's field, one
+       cycle from read data to write data, with an in-flight compare and
+       bypass. The scan reads the frame's 64 words and writes exclusive prefix
+       sums (start offsets). In the scatter pass the same read-modify-write
+       hands each record its running offset, after which each field holds the
+       cell's end offset. The range fill reads the 64 words into the range
+       table, checks them and writes each word back as zero. After a core
+       reset the unit clears both halves (128 writes).
+   * - ``u_scatter``
+     - scatter
+     - Writes a record to bank offset[2:0], row {half, offset[9:3]}. It waits
+       while its bank is taken, which stalls the input.
+   * - ``u_bank[0..7]``
+     - cell-memory banks
+     - ``posadas_bank_ram`` around ``fakeram_256x64``.
+   * - ``u_range``
+     - range table
+     - 256 end offsets of 11 bits in flops. The stream engine reads the start
+       of a row's first cell and the end of its last here and does not need
+       the count memory's read port.
+   * - ``u_stream``
+     - stream engine
+     - Walks home cells and their five rows. Issues up to two bank reads a
+       cycle on two read lanes: the stream read (one atom a cycle, broadcast)
+       and the stationary loads for the next group. The stream lane carries a
+       second load when no beat goes out. A flagged frame streams nothing.
+   * - ``u_srf``
+     - stationary register file
+     - 16 × 64 flops with ``MATCH_UNITS`` 16:1 read ports and two write ports
+       (the two lanes), used as a circular buffer. Each unit's M0 register
+       takes its stationary atom on the group's first beat and holds it, so
+       the entries are free at once and the whole next group loads while the
+       current one streams.
+   * - ``u_match[0..N-1]``
+     - match units
+     - M0 input registers (stationary atom held for the group, streamed atom
+       from the broadcast), M1 absolute difference per axis (18 bits) and the
+       home-cell index rule, M2 the partial products of the square of the
+       magnitude with its low 9 bits dropped, rounded up and saturated at
+       511, M3 the square (9 × 9 bits), M4 sum of three (20 bits) and
+       threshold compare. The square is split over two stages to meet the
+       clock at SS.
+   * - ``u_pair_out``
+     - pair output
+     - A FIFO of 12 entries per unit, a round-robin pick of two a cycle, the
+       output register and a skid register that keeps ``pair_ready`` out of
+       the pick. The stream engine issues a beat only with credit in all the
+       units' FIFOs, so no pair is dropped.
+   * - ``u_fr``
+     - force-return bus
+     - Two register stages, no reset and no enable.
+   * - ``u_ring``
+     - ring node
+     - Ring-domain shadow configuration and status copy, with four-phase
+       handshakes to the core for "apply configuration" and for a repeating
+       status snapshot.
+
+A group is up to ``MATCH_UNITS`` stationary atoms of one home cell. A cell with
+more atoms takes several groups, and each group streams the whole half shell.
+The five rows of a half shell are runs of consecutive cells, and each row is
+therefore one contiguous range of bank offsets. The stream engine plans a home
+cell with eleven range-table reads (the home cell's start and end, and the ends
+of the rows) while the previous cell streams, and skips empty home cells. Rows,
+groups and cells follow each other with no bubble.
+
+The credit loop of the pair FIFOs (bank read, lane, M0 to M4, FIFO write and
+credit return) is about nine cycles long. We make each FIFO 12 entries deep, so
+credit does not hold the stream while the output link keeps up with the pairs.
+
+Bank priority
+-------------
+
+A bank serves one access a cycle. The stream read comes first, then the
+stationary load, then the scatter write. A request that loses retries in the
+next cycle, and each scatter cycle lost this way is counted as a bank stall.
+The stream and the loads do not wait on the scatter, which rules out a deadlock,
+and the scatter waits at most until the stream moves on to another bank.
+
+The count memory's read port serves the count and scatter passes, the scan and
+the range fill. These four do not overlap in time, and the port needs no
+arbiter.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Memory
+     - Macro and wrapper
+     - Organisation
+   * - count memory
+     - ``fakeregfile_128x64`` (1R1W, bit write mask, 8.36 × 33.6 um),
+       ``posadas_count_ram``
+     - Word {half, cell[7:2]}, field cell[1:0] of 16 bits. One half a frame,
+       cleared by the range fill. Both clock pins on ``clk``.
+   * - cell-memory banks
+     - 8 × ``fakeram_256x64`` (1RW, 16.72 × 42.0 um), ``posadas_bank_ram``
+     - Bank offset[2:0], row {half, offset[9:3]}. One half a frame.
+
+A read of a count-memory word on the same edge as a write to it returns an
+undefined value, and the design does not rely on one. The in-flight compare
+works on the word, not only on the cell, because four cells share a word.
+Inside ``posadas_bank_ram`` a read wins over a write in the same cycle, but the
+scatter does not assert a write on a bank that the stream engine reads in that
+cycle.
+
+The kit ships a model of ``fakeregfile_128x64`` with the wrong ports, and the
+project has its own. The kit's bank model ORs write data into the old word.
+Sign-off corrects that, and the testbench uses a correct model.
+
+Both macro views are typical only (0.7 V, 25 C). We derate them by 10% for the
+SS budgets, which turns the 218 ps access into 240 ps. Figures below that use
+these views are estimates until a characterised view replaces them. All macro
+pins sit on the left edge on M4. M1 to M4 are blocked over the macros, and M5
+and up are free.
+
+Frames, passes and the two-frame overlap
+========================================
+
+A frame is a count pass followed by a scatter pass of the same 1 to 1,024
+records. Frame f uses half f mod 2 of the banks and of the count memory, and
+the first frame after a core reset uses half 0. Two frames are in flight. While
+frame f streams from its half of the banks and from the range table, frame f+1
+is counted, scanned and scattered into the other halves.
+
+The range fill of frame f+1 waits until the scatter pass's last count-memory
+write has landed and the stream engine has stopped reading the range table for
+frame f. The stream engine reads the table ahead of its beats, and this comes a
+little before the stream of frame f ends. The range fill takes about 70 cycles.
+The stream of frame f+1 starts once the range fill is done, the scatter's last
+bank write has landed and frame f has ended, which means its ``pair_last`` beat
+has been accepted. The count pass of frame f+2 opens only after that start. By
+then frame f has left its half of the banks, and the count memory's read port
+is free. Waits for a buffer therefore fall between passes and not inside them.
+
+An example from a core reset, with the intervals in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Count memory and scatter
+     - Range table and stream
+   * - 1
+     - clear both halves (128 cycles), wait for a configuration
+     - idle
+   * - 2
+     - count pass of frame 0 (half 0), scan, scatter pass
+     - idle
+   * - 3
+     - range fill of frame 0
+     - idle
+   * - 4
+     - count pass, scan and scatter pass of frame 1 (half 1)
+     - stream of frame 0
+   * - 5
+     - waits
+     - stream of frame 0 ends, its pairs drain
+   * - 6
+     - range fill of frame 1
+     - idle
+   * - 7
+     - count pass, scan and scatter pass of frame 2 (half 0)
+     - stream of frame 1
+
+A frame that fails the range check, or whose passes differ in record count, is
+flagged. It streams nothing and sends a single empty ``pair_last`` beat. A bad
+frame therefore takes no longer than a good one. Configuration is applied only
+at a drained frame boundary, which keeps both passes of a frame on one
+configuration.
+
+Clocks, resets, scan and clock gating
+=====================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 1.0 ns (func), 10 ns (shift)
+     - all units except the ring half of the ring node, and the SRAM clock
+       pins
+   * - ``ring_clk``
+     - 10 ns
+     - ring node: flit register, shadow, transfer register, status copy
+
+The two clocks are asynchronous. The mode ``func`` runs ``clk`` at 1.0 ns and
+``ring_clk`` at 10 ns with ``scan_en`` low, and the mode ``shift`` runs both at
+10 ns with ``scan_en`` high.
+
+Crossings
+---------
+
+Only the ring node crosses between the clocks. Each handshake is four-phase,
+with request and acknowledge passing through ``posadas_sync`` (two flops). The
+data of a handshake is held stable while its request is up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Crossing
+     - Direction
+     - Synchronizer
+     - Data held
+   * - apply request
+     - ring to core
+     - ``posadas_sync`` on ``clk``
+     - transfer register (GRID and THRESHOLD)
+   * - apply acknowledge
+     - core to ring
+     - ``posadas_sync`` on ``ring_clk``
+     -
+   * - snapshot request
+     - ring to core
+     - ``posadas_sync`` on ``clk``
+     -
+   * - snapshot acknowledge
+     - core to ring
+     - ``posadas_sync`` on ``ring_clk``
+     - snapshot register (status counters)
+   * - core reset
+     - ``rst_n`` to ``clk``
+     - ``u_rst_core``, ``u_rst_atom``, ``u_rst_pair``
+     -
+   * - ring reset
+     - ``ring_rst_n`` to ``ring_clk``
+     - ``u_rst_ring``
+     -
+   * - ring reset into the core
+     - ``ring_rst_n`` to ``clk``
+     - ``u_rst_ring_core``
+     -
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+one core period (1.0 ns), with ``set_false_path -hold``. The bound holds
+because the receiver reads held data no earlier than two of its own edges after
+the request reaches the first synchronizer flop. On the core side that is at
+least 2 ns after the data was launched, and on the ring side at least 20 ns.
+
+Resets
+------
+
+Both resets are active low. Each asserts asynchronously and is released
+synchronously in its own domain by ``posadas_reset_sync``. Logic behind it uses
+the synchronized reset synchronously, because ASAP7 scan flops have no
+asynchronous reset. ``atom_ready`` and ``pair_valid`` are ANDed with a
+synchronizer copy of the core reset placed beside each pin group, whose output
+falls as soon as ``rst_n`` falls. No transfer is therefore taken on the first
+edge of a reset. What each reset alone does at the ports is specified in the
+interface specification, section Resets.
+
+The apply handshake follows the two resets in the usual way, with its ring half
+on the ring reset and its core half on the core reset. The core half of the
+snapshot handshake is the exception. It is reset by the ring reset synchronized
+into ``clk``, so that a core reset cannot clear the snapshot register while the
+ring copies it.
+
+Scan
+----
+
+Every flop is a scan flop except the ten flops of the five reset synchronizers.
+Chains do not mix clocks. Of the 20 chains (``SCAN_CHAINS``), chain 0 is on
+``ring_clk`` (about 300 flops) and chains 1 to 19 are on ``clk``, about 520
+flops each at ``MATCH_UNITS`` 8 and about 600 at 11. Flops are swapped to scan
+flops after the floorplan and stitched by location after the first global
+placement, and no chain ends on a synchronizer's first stage. ``scan_en``
+drives the test enable of all clock gates, so that gated registers shift.
+
+Clock gating
+------------
+
+``posadas_clock_gate`` wraps the kit's ICG cell, with ``scan_en`` on its test
+enable. Gates cover each register file entry, each match pipeline stage, the
+pair FIFOs, the ring configuration and the status counters. Each gate's enable
+includes its domain's reset, so that gated registers take their reset
+value.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.6:1 (width to height), sized for 46% starting
+utilization and fixed at RTL freeze. The basis of the utilization is the
+synthesized standard-cell area plus the macro area, over the core area::
+
+   core area = (A_cells + A_macros) / 0.46
+   width     = sqrt(1.6 × core area),  height = width / 1.6
+
+The macro area is 8 × 16.72 × 42.0 + 8.36 × 33.6 = 5,618 + 281 = 5,899 um².
+The cell area below is a first estimate, from about 10,000 flops at 0.29 um²
+and 31,000 other cells at 0.09 um² for ``MATCH_UNITS`` 8. Each further unit
+adds about 380 um². The first synthesis replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - ``MATCH_UNITS``
+     - Cell area (um²)
+     - Core area (um²)
+     - Core (um)
+     - Basis
+   * - 8
+     - 5,700
+     - 25,200
+     - 201 × 126
+     - first estimate
+   * - 11
+     - 6,850
+     - 27,700
+     - 211 × 132
+     - first estimate
+
+Scan adds about 0.07 um² a flop after the floorplan, and buffers come on top
+(see Size), and the placed utilization will read higher than 46%. The
+floorplan check in CI holds the utilization on the basis above.
+
+Bands
+-----
+
+Data flows north to south, and the core is divided into four bands. Their
+heights are shares of the core height until RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 48 28
+
+   * - Band
+     - Share
+     - Contents
+     - Density at 8 units (estimate)
+   * - north
+     - 28%
+     - input skid, hasher, count unit and scatter, count memory at the north
+       edge, ring node in the north-east corner next to its pins
+     - about 11%, 15% with the count memory
+   * - bank row
+     - 34%
+     - eight banks in four face-to-face pairs, the force-return bus registers
+       at both ends, bank addressing in the channels
+     - macros and channel logic, about 70%
+   * - match
+     - 26%
+     - register file at the centre, stream engine, range table and read lanes
+       just above it, match units west and east with their FIFOs to the south
+     - about 73%
+   * - south
+     - 12%
+     - pair pick and output register at the centre above the pair pins
+     - low
+
+The north band's height is set by the count memory, which is 33.6 um tall,
+and is lightly filled. The match band is the densest, and reaches about 82% at
+11 units. At the first floorplan we redraw the match and south band heights
+from the synthesized area by unit for the chosen unit count.
+
+Bank row
+--------
+
+The banks stand in four pairs, each with its left bank mirrored (``MY``) so
+that both pin edges face a 10 um channel between them. A pair is 16.72 + 10 +
+16.72 = 43.4 um wide, and four pairs with the gaps between them make a row of
+about 185 um, centred. Bank addresses and write data enter the channels from
+the north, and read data leave them to the south for the read lanes. The range
+fill's 44 bits run from the count memory to the range table through the gap at
+the centre of the row, between banks 3 and 4.
+
+Register file region
+--------------------
+
+The register file's storage is one fenced, contiguous region (an exclusive
+region) at the centre of the match band, under the middle of the bank row.
+Half the match units sit to its west and half to its east, which keeps each
+read port within about 100 um.
+The 512 read bits (at 8 units) run horizontally in the match band. Each read
+port reaches its unit's M0 register in one cycle, with no timing exception.
+The register file is flop-and-mux logic from RTL, with no latch arrays.
+
+Force-return bus
+----------------
+
+The bus enters on the west edge at the height of the bank row and registers in
+a column west of bank 0. It then crosses over the banks on M6, driven by a
+strong buffer with no repeaters, registers again in a column east of bank 7,
+and leaves on the east edge. About 200 um of M6 costs about 40 ps. M7 runs
+vertically and M6 is the only horizontal layer above the macros. The bus takes
+256 of the 656 M6 tracks over the 42 um of the bank row, and other signal nets
+are kept off those tracks. This keeps the bus off the horizontal tracks that
+the register file's read bits use in the match band.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Edge
+     - Ports
+     - Place
+   * - north
+     - atom input (68 pins), ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+     - atom input in the west half, clock and reset at the centre
+   * - north
+     - ring (``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``)
+     - east part, next to the ring node
+   * - south
+     - pair output (49 pins), ``scan_out``
+     - centre
+   * - west
+     - ``fr_in[255:0]``
+     - at the height of the bank row, on M6
+   * - east
+     - ``fr_out[255:0]``
+     - at the height of the bank row, on M6, same order and pitch as the west
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 stitches, and
+M8 and M9 straps that carry the block's supply pins (``VDD``, ``VSS``). Each
+bank and the count memory has its supply only on M4 stripes. Each therefore
+gets a macro grid of dense M5 straps that meets the core's M6 straps. Signals
+stay on M1 to M7. Over the bank row the M6 straps take no more than a third of
+the tracks, to leave the bus its 256.
+
+The static drop is held to 3% of the supply on each rail (21 mV at 0.7 V), with
+3 mW for each bank and 4 mW for the count memory. Both powers are estimates.
+The macros draw 28 mW in all (about 40 mA a rail), 34 mA of it in the bank
+row. The standard-cell power comes from the workload run on the final netlist.
+Drops of the block and of the chip's grid add. The block therefore keeps to
+1% of each rail measured from its own M9 pins, and leaves 2% for the chip. The
+integration notes give the split.
+
+Timing budgets at SS
+====================
+
+The core clock has 1,000 ps, less 30 ps of setup uncertainty. The fixed parts
+use the derated macro views (240 ps access, 50 ps setup, estimates) and the
+kit's SS scan flop at medium slew (about 60 ps clock to output, 25 ps setup).
+Port budgets count from the mean clock arrival at the port registers. The
+last column leaves room for the 5% late derate on the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 12 24
+
+   * - Path
+     - Fixed (ps)
+     - Left (ps)
+     - Logic and wire before derate (ps)
+   * - count update: memory read data, field select, bypass, +1, write data
+       and mask
+     - 30 + 240 + 50
+     - 680
+     - 648
+   * - bank read: read data, lane select across up to 95 um, lane register
+     - 30 + 240 + 25
+     - 705
+     - 671
+   * - bank address: arbiter register, address mux, bank pins
+     - 30 + 60 + 50
+     - 860
+     - 819
+   * - register file read: entry, 16:1, up to 100 um, M0 register
+     - 30 + 60 + 25
+     - 885
+     - 843
+   * - ``atom_data`` and ``atom_valid`` to the skid register
+     - 450 outside + 30 + 25
+     - 495
+     - 471
+   * - ``atom_ready`` flop to port
+     - 60 + 30 + 450 outside
+     - 460
+     - 438
+   * - ``pair_ready`` to the output register
+     - 500 outside + 30 + 25
+     - 445
+     - 424
+   * - output register to ``pair_valid``, ``pair_data``, ``pair_mask``,
+       ``pair_last``
+     - 60 + 30 + 500 outside
+     - 410
+     - 390
+   * - ``fr_in`` to the first stage
+     - 400 outside + 30 + 25
+     - 545
+     - 519
+   * - second stage to ``fr_out``
+     - 60 + 30 + 400 outside
+     - 510
+     - 486
+   * - first stage to second stage, about 190 um on M6
+     - 30 + 60 + 25
+     - 885
+     - 843
+   * - ``ring_in`` to the flit register (10 ns, 300 ps uncertainty)
+     - 4,000 outside + 300 + 25
+     - 5,675
+     - 5,405
+   * - flit register to ``ring_out``
+     - 60 + 300 + 4,000 outside
+     - 5,640
+     - 5,371
+   * - crossings (bound, not a clocked path)
+     -
+     - 1,000
+     -
+
+The count update is the tightest internal path. It is fixed at one cycle by
+the architecture, and any useful skew on the memory paths is set by script and
+recorded in the run records. Hold is met at FF with 10 ps of uncertainty. The
+macro inputs need 50 ps of hold each, which costs about three to five buffers
+an input on the 736 macro inputs.
+
+Size
+====
+
+The 50,000 cells of the target are logic cells of the synthesized netlist, as
+sign-off counts them (buffers and ties aside). Buffers are budgeted on a line
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Unit (first estimate at ``MATCH_UNITS`` 8)
+     - Logic cells
+     - Flops
+     - Area (um²)
+   * - register file, 1,024 flops and 8 × 64 16:1 read muxes
+     - 6,500
+     - 1,024
+     - 790
+   * - match units, about 1,800 each
+     - 14,400
+     - 2,000
+     - 1,700
+   * - pair FIFOs (12 × 22 bits each) and pick
+     - 4,800
+     - 2,112
+     - 850
+   * - range table, 2,816 flops and lookup
+     - 6,000
+     - 2,816
+     - 1,100
+   * - hasher
+     - 2,500
+     - 250
+     - 280
+   * - count, scatter, stream engine, lanes
+     - 5,000
+     - 950
+     - 640
+   * - force-return bus
+     - 512
+     - 512
+     - 150
+   * - ring node, status and crossings
+     - 1,500
+     - 300
+     - 200
+   * - total
+     - 41,200
+     - 9,964
+     - 5,700
+
+Each further match unit adds about 3,100 logic cells (the unit, a register
+file read port and a FIFO). Buffers come on top: about 2,200 to 3,700 for
+macro-input hold at FF, 1,800 for scan-shift hold, 800 at the ports and 350 in
+the clock tree.
+
+Choosing MATCH_UNITS
+--------------------
+
+The first synthesis runs at ``MATCH_UNITS`` 8 and records logic cells by unit.
+From it we take L(8) and the cost of one further unit, ΔL, and predict
+L(N) = L(8) + (N − 8)·ΔL. ``MATCH_UNITS`` is the N from 6 to 12 whose L(N)
+lies nearest 50,000 (the smaller N on a tie), confirmed by a synthesis at that
+N. With the estimates above this gives 11 (50,500 cells, against 47,400 at
+10). The outline then follows from the synthesized area at that N.
+
+Throughput
+==========
+
+The workload run of the testbench streams back-to-back frames with the pair
+link always ready and ``atom_valid`` held high. It prints the figures below,
+which sign-off reads as ``bench_records_per_kcycle`` and
+``bench_pair_tests_per_kcycle``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``records_per_kcycle``
+     - 1,000 × records accepted / (cycles from the first to the last accepted
+       record of each pass, less the bank-stall cycles counted in status),
+       summed over the passes
+     - at least 999
+   * - ``pair_tests_per_kcycle``
+     - 1,000 × pair tests of the frames after the first / cycles between the
+       ``pair_last`` beats of the first and the last frame, with each home
+       cell at ``MATCH_UNITS`` atoms
+     - at least 950 × ``MATCH_UNITS`` (7,600 at 8)
+   * - ``count_records_per_kcycle``, ``scatter_records_per_kcycle``
+     - ``records_per_kcycle`` taken over the count passes and over the scatter
+       passes apart
+     - none
+   * - ``pair_tests_threshold0_per_kcycle``
+     - ``pair_tests_per_kcycle`` at threshold 0, where almost no pair passes and
+       only the credit loop can hold the stream
+     - none
+   * - ``pair_tests_poisson_per_kcycle``
+     - the same on frames whose cells are filled at a Poisson mean of half
+       a group
+     - none
+   * - ``scatter_stall_permille``
+     - 1,000 × bank-stall cycles / scatter-pass cycles
+     - none
+   * - ``credit_stall_cycles``
+     - stream cycles held for pair credit
+     - none
+
+Pair tests are what the reference model counts, stationary atoms times
+streamed atoms summed over the groups. The pair-test goal measures the array's
+capacity, because all groups are full. Part-filled groups lower the Poisson
+figure, as the interface specification describes.
+
+Verification
+============
+
+The reference model gives the exact pair set and slots of each frame, and the
+testbench uses it as its scoreboard. The testbench is written from the
+interface specification, and reads ``MATCH_UNITS`` from the ID register. Its
+runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - workload
+     - back-to-back frames with full home cells, the throughput figures and the
+       power activity
+   * - random
+     - three or more back-to-back frames of different distributions, dense and
+       empty cells, cells of more than one group
+   * - bypass
+     - one cell and one count-memory word on back-to-back records, bank
+       conflicts
+   * - backpressure
+     - ``pair_ready`` low at random, threshold 0 and a wide threshold
+   * - config
+     - configuration between frames and during a long frame, a second ring
+       write before the drain, refused sets
+   * - sizes
+     - frames of 1, 1,024 and 1,025 records, passes of the wrong kind,
+       mismatched passes (record counts, one and two atoms moved across a cell
+       boundary)
+   * - core_reset
+     - core reset in each pass and in the stream, ``rst_n`` asserted between
+       edges with ``atom_valid`` and ``pair_ready`` high, an access in the
+       first cycle after reset
+   * - ring_reset
+     - ring reset in mid-traffic and inside each handshake window
+   * - ring
+     - register access, unused addresses, hop forwarding, the force-return bus
+
+Sign-off runs these on the RTL, and on the synthesized and final netlists from
+three random starts and from all ones. Random starts also fill the memories, so
+the clearing of the count memory after reset is tested there. Coverage (90% of
+lines and branches) is held from RTL freeze, and mutants from the first
+landing whose testbench passes. The last netlist of the CI flow is proved equal
+to the RTL with ``scan_en`` held low, and sign-off checks the crossings.
+
+The project's own scripts cover what sign-off does not measure:
+
+* a scan shift simulation that flushes each chain end to end,
+* a four-state reset simulation in which no control output is unknown after
+  either reset,
+* a floorplan check of the placed design and the flow's settings: utilization,
+  keep-outs, pin sides, macro orientation, the register file region, chains
+  and routing layers,
+* the SLVT share (at most 35% of cells), the outline ratio, and clock skew and
+  insertion delay.
+
+The block is one flat level and has no hierarchy for a flat timing check.
+
+Open figures
+============
+
+These are filled in by later runs and recorded in ``runs/``:
+
+* ``MATCH_UNITS``, logic cells by unit and buffers by kind (first synthesis),
+* the outline, core size and band heights (fixed at RTL freeze),
+* placed utilization and congestion in the bank channels (first global
+  placement and route),
+* slack on each budget row at SS and hold at FF, with extracted parasitics,
+* the number of macro-input hold buffers,
+* power on the workload run and the static drop on each rail,
+* the measured throughput figures and bank-stall share,
+* the scan chain membership (after stitching).
+
+Figures that rest on the typical-only SRAM views stay estimates after these
+runs: the macro access and setup in the budgets, the macro hold, and the macro
+power.
