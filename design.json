@@ -21,25 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "posadas_clb_tb",
-    "files": ["models/fakeregfile_128x64.v", "tb/posadas_clb_model.sv", "tb/posadas_clb_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "models/fakeregfile_128x64.v",
+      "tb/posadas_clb_model.sv",
+      "tb/posadas_clb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random", "+test=bypass", "+test=backpressure", "+test=config",
-                 "+test=sizes", "+test=core_reset", "+test=ring_reset", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=bypass",
+      "+test=backpressure",
+      "+test=config",
+      "+test=sizes",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=core_reset +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/posadas_clb_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/posadas_clb_func.sdc"]},
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/posadas_clb_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
