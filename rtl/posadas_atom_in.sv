@@ -1,6 +1,8 @@
 // Input skid buffer of the atom stream. atom_ready comes from a flop and is gated by the
 // pin-group reset copy, so no transfer is taken while the core is in reset. An accepted
-// atom_last closes the input until the count unit opens the next pass with pass_open.
+// atom_last closes the input until the count unit opens the next pass with pass_open. An open
+// pass that has taken no record is withdrawn while pass_hold is high, so a pending
+// configuration can be applied before the next frame's first record.
 module posadas_atom_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,6 +13,8 @@ module posadas_atom_in (
   input  logic        atom_last,
   input  logic        atom_scatter,
   input  logic        pass_open,
+  input  logic        pass_hold,
+  output logic        pass_withdrawn,
   output logic        out_valid,
   input  logic        out_ready,
   output logic [63:0] out_data,
@@ -20,6 +24,8 @@ module posadas_atom_in (
 
   logic        ready_q;
   logic        pass_active;
+  logic        pass_started;
+  logic        withdraw;
   logic        take;
   logic        head_load;
   logic        skid_valid;
@@ -35,17 +41,22 @@ module posadas_atom_in (
 
   // skid entry fills only when the head is held
   assign skid_valid_next = head_load ? 1'b0 : (skid_valid | take);
-  assign pass_active_next = pass_open | (pass_active & ~(take & atom_last));
+  assign withdraw = pass_active & ~pass_started & pass_hold & ~take;
+  assign pass_active_next = pass_open | (pass_active & ~(take & atom_last) & ~withdraw);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       pass_active <= 1'b0;
+      pass_started <= 1'b0;
+      pass_withdrawn <= 1'b0;
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
       ready_q <= pass_active_next & ~skid_valid_next;
       pass_active <= pass_active_next;
+      pass_started <= ~pass_open & ~(take & atom_last) & (pass_started | take);
+      pass_withdrawn <= withdraw;
       skid_valid <= skid_valid_next;
       if (head_load) begin
         out_valid <= skid_valid | take;

@@ -27,7 +27,7 @@ module posadas_clb #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
 );
-  localparam int FIFO_DEPTH = 12;
+  localparam int FIFO_DEPTH = 16;
 
   // Chains are stitched after placement and drive scan_out from then on.
   assign scan_out = '0;
@@ -119,6 +119,8 @@ module posadas_clb #(
 
   // input skid and hasher
   logic        pass_open;
+  logic        pass_hold;
+  logic        pass_withdrawn;
   logic        skid_valid;
   logic        skid_ready;
   logic [63:0] skid_data;
@@ -141,6 +143,8 @@ module posadas_clb #(
     .atom_last    (atom_last),
     .atom_scatter (atom_scatter),
     .pass_open    (pass_open),
+    .pass_hold    (pass_hold),
+    .pass_withdrawn(pass_withdrawn),
     .out_valid    (skid_valid),
     .out_ready    (skid_ready),
     .out_data     (skid_data),
@@ -197,6 +201,8 @@ module posadas_clb #(
     .drained        (drained),
     .clearing       (clearing),
     .pass_open      (pass_open),
+    .pass_hold      (pass_hold),
+    .pass_withdrawn (pass_withdrawn),
     .in_valid       (hash_valid),
     .in_ready       (hash_ready),
     .in_data        (hash_data),

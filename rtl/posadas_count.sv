@@ -12,6 +12,8 @@ module posadas_count (
   output logic        drained,
   output logic        clearing,
   output logic        pass_open,
+  output logic        pass_hold,
+  input  logic        pass_withdrawn,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [63:0] in_data,
@@ -330,9 +332,13 @@ module posadas_count (
           end
         end
 
+        // A count pass that a pending set has withdrawn before its first record goes back to
+        // idle, where the set is applied once the block has drained.
         PHASE_PASS: begin
           if (accept & in_last) begin
             phase <= PHASE_DRAIN;
+          end else if (pass_withdrawn) begin
+            phase <= PHASE_IDLE;
           end
         end
 
@@ -413,6 +419,7 @@ module posadas_count (
     end
   end
 
+  assign pass_hold = (phase == PHASE_PASS) & ~expect_scatter & apply_pending;
   assign clearing = phase == PHASE_CLEAR;
   assign drained = (phase == PHASE_IDLE) & ~settle_wait & stream_idle & ~open_now;
 
