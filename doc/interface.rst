@@ -423,8 +423,12 @@ sees the acknowledge, and the core drops the acknowledge when it sees the
 request low.
 
 A pending set is applied at the next drained frame boundary. While a set is
-pending, no new count pass opens. A scatter pass still opens for a frame whose
-count pass has been accepted, and the frames already taken run to the end. The
+pending, no new count pass opens. A count pass that has opened but not yet
+accepted a record is withdrawn: ``atom_ready`` falls, the set is applied once
+the block has drained, and the pass opens again. The first record accepted after
+the set reached the core therefore always belongs to a frame that uses it. A
+scatter pass still opens for a frame whose count pass has been accepted, and
+the frames already taken run to the end. The
 block is drained when no pass is in progress, no scattered frame waits to
 stream, the stream engine is idle and the last ``pair_last`` beat has been
 accepted. The set is then checked:

@@ -52,5 +52,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.apply_ack", "u_ring.apply_request", "u_ring.snapshot_ack", "u_ring.snapshot_request"]
+reason = "request and acknowledge of the apply and snapshot handshakes, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_atom.meta", "u_rst_atom.rst_n_sync", "u_rst_core.meta", "u_rst_core.rst_n_sync", "u_rst_pair.meta", "u_rst_pair.rst_n_sync"]
+reason = "the core reset asserts asynchronously and is released through a two-flop reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst_ring.meta", "u_rst_ring.rst_n_sync", "u_rst_ring_core.meta", "u_rst_ring_core.rst_n_sync"]
+reason = "the ring reset is released through two-flop reset synchronizers, one on ring_clk and one on clk for the core half of the snapshot handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot"]
+to = ["u_ring.status_copy"]
+reason = "the snapshot register holds still while the snapshot request is up, and the status copy loads only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.apply_transfer"]
+to = ["u_ring.pending"]
+reason = "the transfer register holds still while the apply request is up, and the pending register loads only on the synchronized request"
+
 [power]
 workload = "test=workload"
