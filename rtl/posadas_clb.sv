@@ -302,6 +302,8 @@ module posadas_clb #(
 
   posadas_range u_range (
     .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .rt_wr_en   (rt_wr_en),
     .rt_wr_word (rt_wr_word),
     .rt_wr_end  (rt_wr_end),

@@ -42,23 +42,28 @@ module posadas_pair_out #(
     logic [COUNT_WIDTH-1:0]   count;
     logic                     push;
     logic                     pop;
-    logic                     fifo_clock;
 
     assign push = in_valid[unit] && in_pass[unit];
     assign pop = pick_enable && (grant_first[unit] || grant_second[unit]);
 
-    posadas_clock_gate u_gate (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .en      (push),
-      .test_en (scan_en),
-      .gclk    (fifo_clock)
-    );
+    // entries, each behind its own clock gate
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+      logic        entry_clock;
+      logic [21:0] stored;
 
-    always_ff @(posedge fifo_clock) begin
-      if (push) begin
-        storage[write_pointer] <= in_slots[unit];
+      posadas_clock_gate u_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (push && write_pointer == POINTER_WIDTH'(entry)),
+        .test_en (scan_en),
+        .gclk    (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        stored <= in_slots[unit];
       end
+
+      assign storage[entry] = stored;
     end
 
     always_ff @(posedge clk) begin

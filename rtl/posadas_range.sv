@@ -1,6 +1,8 @@
 // Range table: the end offset of every cell of the streaming frame
 module posadas_range (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rt_wr_en,
   input  logic [5:0]  rt_wr_word,
   input  logic [43:0] rt_wr_end,
@@ -9,17 +11,27 @@ module posadas_range (
 );
   logic [10:0] end_offset [256];
 
-  // four cells a write
-  for (genvar index = 0; index < 256; index++) begin : g_cell
-    logic [10:0] stored;
+  // four cells a word, each word behind its own clock gate
+  for (genvar word = 0; word < 64; word++) begin : g_word
+    logic word_clock;
 
-    always_ff @(posedge clk) begin
-      if (rt_wr_en && rt_wr_word == 6'(index / 4)) begin
-        stored <= rt_wr_end[11 * (index % 4) +: 11];
+    posadas_clock_gate u_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (rt_wr_en && rt_wr_word == 6'(word)),
+      .test_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    for (genvar field = 0; field < 4; field++) begin : g_cell
+      logic [10:0] stored;
+
+      always_ff @(posedge word_clock) begin
+        stored <= rt_wr_end[11 * field +: 11];
       end
-    end
 
-    assign end_offset[index] = stored;
+      assign end_offset[4 * word + field] = stored;
+    end
   end
 
   // lookup, registered after the select
