@@ -18,7 +18,12 @@ read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib]
 set_dont_use {DFFHQx4_* DFFLQ* SDF* DHL* DLL* ICG*DC_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Design
-read_rtl -top posadas_clb {*}$env(RTL_FILES)
+# MATCH_UNITS may be set for a sizing trial; the hand-off netlist takes the RTL's own value.
+set parameters {}
+if {[info exists env(MATCH_UNITS)] && $env(MATCH_UNITS) ne ""} {
+    lappend parameters -parameter MATCH_UNITS=$env(MATCH_UNITS)
+}
+read_rtl -top posadas_clb {*}$parameters {*}$env(RTL_FILES)
 
 # Registers
 # Sign-off follows registers by name from the RTL, so none may be merged, dropped as constant or inverted.
