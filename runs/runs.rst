@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are sign-off's where
+a sign-off run exists, else the flow's own at SS (setup) and FF (hold). Area is
+the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 01 first synthesis, MATCH_UNITS 8
+     - 0e17b2e
+     - synthesis
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 7,317
+     - 01_first_synthesis.rst
+   * - 02 first bench runs
+     - 7868e11, 079eee1
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 02_bench_apply_and_credit.rst
+   * - 03 first layout and whole sign-off
+     - bedd7de
+     - GDS, sign-off FAIL
+     - +41.5
+     - 0
+     - +7.1
+     - 0
+     - 2
+     - 9,204
+     - 03_first_layout_signoff.rst
