@@ -1,7 +1,7 @@
 // Posadas-CLB cell-list binner and pair filter
 module posadas_clb #(
-  parameter int MATCH_UNITS = 8,
-  parameter int SCAN_CHAINS = 20
+  parameter int MATCH_UNITS = 12,
+  parameter int SCAN_CHAINS = 30
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

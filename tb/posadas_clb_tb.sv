@@ -820,6 +820,13 @@ module posadas_clb_tb;
   // start-up
 
   task automatic start_up(grid_config_t cfg);
+    power_up();
+    configure(cfg);
+    flush_pass();
+  endtask
+
+  // Resets both domains and reads the unit count from the ID register.
+  task automatic power_up();
     logic [31:0] value;
     #0.2;
     rst_n = 1'b0;
@@ -834,8 +841,6 @@ module posadas_clb_tb;
     if (match_units < 6 || match_units > 12) fail($sformatf("ID gives %0d match units", match_units));
     model.match_units = match_units;
     $display("match units %0d", match_units);
-    configure(cfg);
-    flush_pass();
   endtask
 
   // The block drops the first pass after a core reset.
@@ -875,10 +880,13 @@ module posadas_clb_tb;
     int poisson_rate;
     longint share;
 
+    // The grid depends on the unit count, so it is chosen after the ID register is read.
+    power_up();
     if (125 * match_units <= MAX_RECORDS) cfg = make_config(5, 5, 5, 0);
     else cfg = make_config(4, 4, 5, 0);
     cfg.threshold = typical_threshold(cfg);
-    start_up(cfg);
+    configure(cfg);
+    flush_pass();
     atom_gap_percent = 0;
     pair_ready_percent = 100;
 
@@ -886,6 +894,8 @@ module posadas_clb_tb;
     first = frames_checked;
     repeat (4) begin
       full_frame(cfg, match_units, records);
+      if (records.size() > MAX_RECORDS)
+        fail($sformatf("workload: %0d records in a full frame, so records are dropped and cells are not full", records.size()));
       send_same(records);
     end
     wait_idle();
