@@ -42,9 +42,8 @@ specification as stated, and given the test or run that covers it.
      - Each unit's M0 register takes its stationary atom on the group's first
        beat and holds it, so the entries are free at once and the next group
        of up to 16 loads during the current one.
-     - bench run workload at the chosen MATCH_UNITS (pair_tests_per_kcycle at
-       least 950 a unit). A run at 12 units needs a build at that size and is
-       not made.
+     - bench run workload at the chosen MATCH_UNITS, which is 12
+       (pair_tests_per_kcycle 11,749 against 11,400, runs/04_sizing_at_12_units.rst).
    * - N4
      - medium
      - Eight tests a cycle hold only for full groups. Cells filled at a

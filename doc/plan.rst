@@ -328,9 +328,9 @@ Scan
 ----
 
 Every flop is a scan flop except the ten flops of the five reset synchronizers.
-Chains do not mix clocks. Of the 20 chains (``SCAN_CHAINS``), chain 0 is on
-``ring_clk`` (about 300 flops) and chains 1 to 19 are on ``clk``, about 520
-flops each at ``MATCH_UNITS`` 8 and about 600 at 11. Flops are swapped to scan
+Chains do not mix clocks. Of the 30 chains (``SCAN_CHAINS``), chain 0 is on
+``ring_clk`` (about 290 flops) and chains 1 to 29 are on ``clk``, about 585
+flops each at ``MATCH_UNITS`` 12 (17,221 flops in all). Flops are swapped to scan
 flops after the floorplan and stitched by location after the first global
 placement, and no chain ends on a synchronizer's first stage. ``scan_en``
 drives the test enable of all clock gates, so that gated registers shift.
@@ -339,8 +339,11 @@ Clock gating
 ------------
 
 ``posadas_clock_gate`` wraps the kit's ICG cell, with ``scan_en`` on its test
-enable. Gates cover each register file entry, each match pipeline stage, the
-pair FIFOs, the ring configuration and the status counters. Each gate's enable
+enable. Gates cover each register file entry, each match pipeline stage, each
+pair FIFO entry, each word of the range table, the ring configuration and the
+status counters. A gate for every entry of the FIFOs and the range table saves
+the enable mux on every bit (about 2,800 cells in each at 8 units) and stops
+the clock of every entry that is not written. Each gate's enable
 includes its domain's reset, so that gated registers take their reset
 value.
 
@@ -355,9 +358,10 @@ synthesized standard-cell area plus the macro area, over the core area::
    width     = sqrt(1.6 × core area),  height = width / 1.6
 
 The macro area is 8 × 16.72 × 42.0 + 8.36 × 33.6 = 5,618 + 281 = 5,899 um².
-The cell area below is a first estimate, from about 10,000 flops at 0.29 um²
-and 31,000 other cells at 0.09 um² for ``MATCH_UNITS`` 8. Each further unit
-adds about 380 um². The first synthesis replaces these figures.
+The first rows below are the first estimate, from about 10,000 flops at
+0.29 um² and 31,000 other cells at 0.09 um² for ``MATCH_UNITS`` 8. The last row
+is the synthesized netlist at 12 units (runs/04_sizing_at_12_units.rst), which
+sets the outline.
 
 .. list-table::
    :header-rows: 1
@@ -378,6 +382,11 @@ adds about 380 um². The first synthesis replaces these figures.
      - 27,700
      - 211 × 132
      - first estimate
+   * - 12
+     - 8,573
+     - 31,690
+     - 226.6 × 139.9 (die 230.9 × 144.2)
+     - synthesized, 51,030 logic cells
 
 Scan adds about 0.07 um² a flop after the floorplan, and buffers come on top
 (see Size), and the placed utilization will read higher than 46%. The
@@ -649,6 +658,11 @@ lies nearest 50,000 (the smaller N on a tie), confirmed by a synthesis at that
 N. With the estimates above this gives 11 (50,500 cells, against 47,400 at
 10). The outline then follows from the synthesized area at that N.
 
+The first synthesis gave 49,199 logic cells at 8 units and 52,264 at 9, so 8
+was set. Clock-gating the entries of the range table and the pair FIFOs then
+took the count at 8 to 41,057, and a unit now costs about 2,200 cells, so the
+rule was applied again: 48,382 at 11 and 51,038 at 12. ``MATCH_UNITS`` is 12.
+
 Throughput
 ==========
 
@@ -673,7 +687,7 @@ which sign-off reads as ``bench_records_per_kcycle`` and
      - 1,000 × pair tests of the frames after the first / cycles between the
        ``pair_last`` beats of the first and the last frame, with each home
        cell at ``MATCH_UNITS`` atoms
-     - at least 950 × ``MATCH_UNITS`` (7,600 at 8)
+     - at least 950 × ``MATCH_UNITS`` (11,400 at 12)
    * - ``count_records_per_kcycle``, ``scatter_records_per_kcycle``
      - ``records_per_kcycle`` taken over the count passes and over the scatter
        passes apart

@@ -48,3 +48,13 @@ the standard-cell area without macros.
      - 2
      - 9,204
      - 03_first_layout_signoff.rst
+   * - 04 clock-gated entries, MATCH_UNITS 12
+     - c6728cc, 9e893f8
+     - bench, synthesis, placement
+     - +88.5 (placement)
+     - 0
+     -
+     - 1 edge (global route)
+     -
+     - 8,573
+     - 04_sizing_at_12_units.rst
