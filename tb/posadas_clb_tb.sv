@@ -242,6 +242,7 @@ module posadas_clb_tb;
 
   int got_pairs[int];
   int got_beats = 0;
+  int single_beats = 0;
   int frames_ended = 0;
   int frames_checked = 0;
   longint pair_last_cycle[$];
@@ -333,6 +334,7 @@ module posadas_clb_tb;
           got_pairs[int'(lane)]++;
         end
       got_beats++;
+      if (^pair_mask) single_beats++;
       if (pair_last) finish_frame();
     end
   end
@@ -1027,13 +1029,92 @@ module posadas_clb_tb;
     check_status("bypass");
   endtask
 
+  // One group in home cell (2, 1, 0) of a 4 x 4 x 3 grid at threshold 2, streamed against
+  // atoms in cell (3, 1, 0), which is no home cell. The atoms of the near units lie 200 below
+  // the x boundary and 512 from every streamed atom in z, so they pass against each of them,
+  // and lie 1,024 apart in z so that they fail against each other. The other units' atoms
+  // sit at the far side of the cell, 3,000 apart in y, and no pair of theirs passes.
+  function automatic void unit_frame(int near_units[$], int streamed, ref record_q records);
+    int near;
+    records.delete();
+    for (int unit = 0; unit < match_units; unit++) begin
+      near = -1;
+      foreach (near_units[k]) if (near_units[k] == unit) near = k;
+      if (near >= 0) records.push_back(make_record(unit + 1, 196407, 98304, 40000 + 1024 * near));
+      else records.push_back(make_record(unit + 1, 131172, 68000 + 3000 * unit, 10000));
+    end
+    for (int k = 0; k < streamed; k++) records.push_back(make_record(100 + k, 196708, 98304, 40512));
+  endfunction
+
+  // Units 0 and 4 push their pairs on the same cycles, so the pick must always find both
+  // FIFOs filled or both empty, and every beat carries two pairs or none. The round-robin
+  // pointer is set before each such frame by a frame whose passing atom sits at one unit
+  // alone: the first frame starts from reset, the others from just above every third unit.
+  task automatic check_pick_pairs();
+    record_q records;
+    int singles;
+    longint pairs;
+    atom_gap_percent = 0;
+    pair_ready_percent = 100;
+    pair_burst_percent = 0;
+    for (int prime = -1; prime < match_units; prime += (prime < 0) ? 1 : 3) begin
+      if (prime >= 0) begin
+        unit_frame('{prime}, 4, records);
+        send_same(records);
+        wait_idle();
+      end
+      singles = single_beats;
+      pairs = pairs_total;
+      unit_frame('{0, 4}, 24, records);
+      send_same(records);
+      wait_idle();
+      if (pairs_total - pairs != 48) fail($sformatf("bench: the pick frame gave %0d pairs, not 48", pairs_total - pairs));
+      if (single_beats != singles)
+        fail($sformatf("%0d beats carried one pair while units 0 and 4 held pairs together (pointer set by unit %0d)",
+                       single_beats - singles, prime));
+    end
+  endtask
+
+  // Match units are alike, so a frame whose passing atom sits at unit 1 must stall for credit
+  // exactly as long as the same frame at unit 5. The link is held low long enough for the
+  // passing unit's FIFO to fill and the stream to wait for its credit.
+  task automatic check_credit_symmetry();
+    record_q records;
+    int bank_stalls;
+    int credit_before;
+    int credit_after;
+    int credit[2];
+    atom_gap_percent = 0;
+    pair_burst_percent = 0;
+    for (int k = 0; k < 2; k++) begin
+      read_stalls(bank_stalls, credit_before);
+      unit_frame('{k == 0 ? 1 : 5}, 40, records);
+      pair_ready_percent = 0;
+      send_same(records);
+      while (atom_queue.size() != 0) @(posedge clk);
+      repeat (600) @(posedge clk);
+      pair_ready_percent = 100;
+      wait_idle();
+      read_stalls(bank_stalls, credit_after);
+      credit[k] = (credit_after - credit_before) & 32'hFFFF;
+    end
+    $display("credit stalls %0d with the passing atom at unit 1, %0d at unit 5", credit[0], credit[1]);
+    if (credit[0] == 0) fail("bench: the credit frame did not stall the stream");
+    if (credit[0] != credit[1]) fail($sformatf("credit stalls differ between unit 1 (%0d) and unit 5 (%0d)", credit[0], credit[1]));
+  endtask
+
   task automatic run_backpressure();
     grid_config_t cfg;
     record_q records;
     int bank_stalls;
     int credit_stalls;
+    int credit_start;
     cfg = make_config(4, 4, 3, 20'hFFFFF);
-    start_up(cfg);
+    start_up(make_config(4, 4, 3, 2));
+    check_pick_pairs();
+    check_credit_symmetry();
+    configure(cfg);
+    read_stalls(bank_stalls, credit_start);
     atom_gap_percent = 10;
 
     // every test passes: the link, not the array, sets the pace
@@ -1049,6 +1130,7 @@ module posadas_clb_tb;
     end
     wait_idle();
     read_stalls(bank_stalls, credit_stalls);
+    credit_stalls = (credit_stalls - credit_start) & 32'hFFFF;
     $display("credit stalls %0d", credit_stalls);
     if (credit_stalls == 0) fail("no credit stall at the wide threshold");
 
