@@ -131,10 +131,9 @@ module posadas_count (
   assign update_field = update_word[16 * update_cell[1:0] +: 16];
   assign update_next = update_field + 16'd1;
 
-  always_comb begin
-    field_mask = '0;
-    field_mask[16 * update_cell[1:0] +: 16] = 16'hffff;
-  end
+  // Written as a shift, since an indexed part-select on the left is re-emitted by some
+  // netlist writers with a negative start that simulators read as zero.
+  assign field_mask = 64'hffff << (16 * update_cell[1:0]);
 
   assign update_written = (update_word & ~field_mask) | ({4{update_next}} & field_mask);
 

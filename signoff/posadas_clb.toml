@@ -87,5 +87,11 @@ reason = "the transfer register holds still while the apply request is up, and t
 figure = "bench_pair_tests_per_kcycle"
 min = 11400
 
+# Coverage
+[[coverage.exclude]]
+module = "posadas_count"
+text = ["default: begin"]
+reason = "phase holds one of the nine codes of phase_t from reset on, and no input leads to an unused code"
+
 [power]
 workload = "test=workload"
