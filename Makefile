@@ -11,22 +11,24 @@ SYNTH_NETLIST := $(SYNTH)/$(TOP).v
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SCRIPTS := $(wildcard flow/*.tcl)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
 LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final views equiv bench early ci-flow check-layout signoff test FORCE
+.PHONY: synth floorplan place cts route eco final views picture equiv bench early ci-flow check-layout \
+	check-targets signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PNR)/floorplan.odb
 place: $(PNR)/place.odb
 cts: $(PNR)/cts.odb
 route: $(PNR)/route.odb
+eco: $(PNR)/eco.odb
 final: $(PNR)/final.odb
-views: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib
+views: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds
+picture: runs/layout.png
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs or its command changes, so a stage is redone on new
@@ -38,29 +40,38 @@ views: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib
 
 FORCE:
 
-floorplan_inputs = $(SYNTH_NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES)
+# Each stage follows its own scripts and the shared settings.
+STAGE_SETTINGS := flow/settings.tcl flow/common.tcl
+
+floorplan_inputs = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 floorplan_command = floorplan $(THREADS)
 $(PNR)/floorplan.sha: $(SYNTH_NETLIST)
 
-gpl_inputs = $(PNR)/floorplan.odb $(FLOW_SCRIPTS) $(SDC_FILES)
+gpl_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 gpl_command = place gpl $(THREADS)
 $(PNR)/gpl.sha: $(PNR)/floorplan.odb
 
-place_inputs = $(PNR)/floorplan.odb $(FLOW_SCRIPTS) $(SDC_FILES)
+place_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 place_command = place $(THREADS)
 $(PNR)/place.sha: $(PNR)/floorplan.odb
 
-cts_inputs = $(PNR)/place.odb $(FLOW_SCRIPTS) $(SDC_FILES)
+cts_inputs = $(PNR)/place.odb flow/cts.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 cts_command = cts $(THREADS)
 $(PNR)/cts.sha: $(PNR)/place.odb
 
-route_inputs = $(PNR)/cts.odb $(FLOW_SCRIPTS) $(SDC_FILES)
+route_inputs = $(PNR)/cts.odb flow/route.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 route_command = route $(THREADS)
 $(PNR)/route.sha: $(PNR)/cts.odb
 
-final_inputs = $(PNR)/route.odb $(FLOW_SCRIPTS) $(SDC_FILES)
+# The ECO stage repairs the routed design on extracted wires, and the final
+# stage fills and streams what it leaves, so sign-off reads the repaired layout.
+eco_inputs = $(PNR)/route.odb flow/eco.tcl $(STAGE_SETTINGS) $(SDC_FILES)
+eco_command = eco $(THREADS)
+$(PNR)/eco.sha: $(PNR)/route.odb
+
+final_inputs = $(PNR)/eco.odb flow/final.tcl flow/merge_gds.py $(STAGE_SETTINGS) $(SDC_FILES)
 final_command = final $(THREADS)
-$(PNR)/final.sha: $(PNR)/route.odb
+$(PNR)/final.sha: $(PNR)/eco.odb
 
 include tools/flow.mk
 
@@ -77,6 +88,19 @@ early: $(PNR)/3_gpl.def
 
 check-layout: $(PNR)/3_gpl.def
 	$(LAYOUT_ENV) DEF=$(PNR)/3_gpl.def openroad -no_init -no_splash -exit scripts/check_layout.tcl
+
+# Targets that sign-off does not measure, on the final layout
+check-targets: $(PNR)/final.def
+	$(LAYOUT_ENV) DEF=$(PNR)/final.def SPEF=$(PNR)/final.spef FLOORPLAN_DEF=$(PNR)/floorplan.def \
+		openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+# Layout picture for the README, supplies hidden
+PICTURE_WIDTH := 600
+runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR)/final.def IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
+	@ls -l $@
 
 signoff: $(PNR)/final.def
 	signoff run $(SIGNOFF_CONFIG)

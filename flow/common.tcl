@@ -70,3 +70,31 @@ proc master_area {master} {
 proc is_block {inst} {
   return [string match BLOCK* [[$inst getMaster] getType]]
 }
+
+# Detailed route, then the nets that the router's report still names are
+# taken up and routed again from their guides, a few times at most.
+proc route_in_detail {report args} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $report {*}$args
+  for {set round 1} {$round <= $::route_rounds} {incr round} {
+    set names {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+      }
+    }
+    close $file
+    if {[llength $names] == 0} { return 0 }
+    set taken 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    puts "route: round $round, [llength $names] nets named in $report, $taken routed again"
+    detailed_route -output_drc $report {*}$args
+  }
+  return [llength $names]
+}

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -sink_clustering_enable -repair_clock_nets
 
-# Memory clock pins onto the nearest leaf of their own tree
+# Leaves of a clock tree
 proc tree_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -47,25 +47,49 @@ proc tree_leaves {net} {
   return $leaves
 }
 
+# Each memory gets a buffer of its own beside the leaf driver nearest its
+# clock pin, fed from that leaf. A memory clock pin loads as much as thirty
+# flops, so on a shared leaf it slows the edge at every register there.
+# Behind its own buffer the memory takes its edge a little after the
+# registers, which also eases the hold at its inputs.
+set memory_pins_of [dict create]
 foreach entry $memory_clock_pins {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend memory_pins_of [[$iterm getInst] getName] $iterm
+  dict set root_of [[$iterm getInst] getName] $root
+}
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers 0
+dict for {name iterms} $memory_pins_of {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 1e18
-  foreach leaf [tree_leaves $root] {
+  foreach leaf [tree_leaves [dict get $root_of $name]] {
     foreach driver [$leaf getITerms] {
       if {![$driver isOutputSignal]} { continue }
       lassign [[$driver getInst] getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set best $driver
         set best_distance $distance
       }
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set leaf [$best getNet]
+  incr macro_buffers
+  set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$macro_buffers"]
+  set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  lassign [[$best getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by %s on %s, leaf driver %.1f um from the pin" $name [$buffer getName] \
+    [$leaf getName] [ord::dbu_to_microns $best_distance]]
 }
 global_connect
 

@@ -1,7 +1,7 @@
 # Fill, final views and GDS
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage route {SS FF}
+load_stage eco {SS FF}
 
 # Fill
 filler_placement $fill_cells
@@ -11,20 +11,36 @@ check_placement
 save_stage final
 write_verilog $results/final.v
 
-# Timing on extracted wires, for the run record only; sign-off extracts its
-# own. The extraction drops the router's patches, so it comes after the writes.
-set_wire_rc -clock -layer $clock_wire_layer
-set ::clock_tree_built 1
-read_sdc $sdc_func
+# Extraction
+# The extraction drops the router's patches, so it comes after the writes.
+# The kit has one set of RC rules, and the one SPEF serves both corners.
+# A short or an open left by the router stops the extraction here.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+write_spef $results/final.spef
+
+# Timing on extracted wires, for the run record
+# Each corner takes the SPEF on its own, after the mode's constraints, since
+# a load set after read_spef is not timed until the file is read again.
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  read_sdc [set sdc_$mode]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $results/final.spef
+  }
+  foreach corner {ss ff} {
+    puts "final: mode $mode, corner $corner"
+    report_check_types -corner $corner -max_delay -min_delay -recovery -removal -digits 2
+  }
+  puts "final: mode $mode, worst over both corners"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -path_delay min -group_path_count 3 -format end
+  report_checks -path_delay max -group_path_count 3 -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
-report_checks -path_delay min -group_path_count 3 -format end
-read_sdc $sdc_shift
-report_worst_slack -min
-report_checks -path_delay min -group_path_count 3 -format end
 
 # GDS
 set lefs [concat $tech_lef $cell_lefs $macro_lefs]

@@ -98,6 +98,20 @@ for {set pair 0} {$pair < 4} {incr pair} {
 set count_ram [lindex $count_rams 0]
 set count_height [ord::dbu_to_microns [[$count_ram getMaster] getHeight]]
 set count_x [snap [expr {$core_x0 + $count_ram_pin_edge * $core_width}] $site_width]
+
+# Its signal pins reach 24 nm into the west edge and its M4 supply pins
+# start 48 nm in. With an M3 track over the signal pins the router drops its
+# vias there, within end-of-line reach of the supply pins, so the macro is
+# moved by a site until the nearest track lies west of the edge.
+set m3_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_step
+proc track_over_pins {x origin step depth} {
+  set k [expr {int(ceil(double($x - $origin) / $step))}]
+  return [expr {$origin + $k * $step <= $x + $depth}]
+}
+while {[track_over_pins [micron $count_x] $m3_origin $m3_step [micron $count_ram_pin_depth]]} {
+  set count_x [expr {$count_x + $site_width}]
+}
 # The macro is put on the M4 tracks, which may lift it past the core edge.
 set count_y [expr {$core_y1 - $count_height}]
 place_macro -macro_name [$count_ram getName] -location [list $count_x $count_y] -orientation R0
@@ -185,9 +199,9 @@ puts "floorplan: $added_taps taps added in short rows"
 # Pins
 set_io_pin_constraint -pin_names [get_ports atom_*] \
   -region top:[expr {[lindex $atom_span 0] * $die_width}]-[expr {[lindex $atom_span 1] * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_clk ring_rst_n scan_en scan_in*}] \
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in*}] \
   -region top:[expr {[lindex $clock_span 0] * $die_width}]-[expr {[lindex $clock_span 1] * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {ring_in* ring_out*}] \
+set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in* ring_out*}] \
   -region top:[expr {[lindex $ring_span 0] * $die_width}]-[expr {[lindex $ring_span 1] * $die_width}]
 set_io_pin_constraint -pin_names [get_ports {pair_* scan_out*}] \
   -region bottom:[expr {[lindex $pair_span 0] * $die_width}]-[expr {[lindex $pair_span 1] * $die_width}]

@@ -9,8 +9,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(DEF)
 
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+
+# Supplies, signal nets, fill and the lower layers are hidden, so the picture
+# shows the memories, the register file's region and the clock tree on M5 to
+# M7, and stays small enough for the README.
 set options {}
-foreach hidden {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
+foreach hidden {Nets/Power Nets/Ground Nets/Signal Nets/Reset "Instances/Physical/Fill cell" Misc/Instances/Names
+    Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M8 Layers/M9 Layers/V1 Layers/V2 Layers/V3 Layers/V4
+    Layers/V7 Layers/V8} {
   lappend options -display_option [list $hidden false]
 }
 

@@ -9,6 +9,12 @@ global_placement -timing_driven -routability_driven -density $place_density \
 
 # Scan chains
 source [file join [file dirname [info script]] scan.tcl]
+
+# Port buffers
+# Every switching port gets a cell of its own next to the pin, so that the
+# port's load and the timing outside do not depend on the logic behind it.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+global_connect
 save_stage 3_gpl
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
   exit

@@ -38,6 +38,8 @@ report_tns
 check_antennas -report_file $results/antenna.rpt
 
 # Detailed route
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer M1 \
+# A few markers can stay where the count memory's pins and the bank channels
+# crowd, so the nets named in the report get another pass.
+route_in_detail $results/route_drc.rpt -bottom_routing_layer M1 \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 save_stage route

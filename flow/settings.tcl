@@ -47,6 +47,7 @@ set bank_channel 10.0
 set bank_pair_gap 3.78
 set macro_halo 1.08
 set count_ram_pin_edge 0.40
+set count_ram_pin_depth 0.024
 
 # Register file fence, centred under the bank row in the match band
 set srf_pattern u_srf.*
@@ -89,7 +90,7 @@ set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 
 # Scan
-set scan_chain_ports 20
+set scan_chain_ports 30
 set scan_flops_per_chain 600
 set scan_exclude_pattern u_rst_*
 set scan_fixed_ports {ring_clk 0}
@@ -97,6 +98,7 @@ set scan_buffer BUFx4_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
 set place_pad_left 0
 set place_pad_right 0
 set max_fanout 24
@@ -106,6 +108,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set setup_margin 0
 set hold_margin 10
@@ -113,6 +116,12 @@ set hold_margin 10
 # Routing
 set grt_adjustments {M1 0.4 M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set antenna_iterations 5
+set route_rounds 3
+
+# ECO
+# A few picoseconds of hold margin cover the difference between this
+# extraction and sign-off's.
+set eco_hold_margin 5
 
 # Final
 # Fill goes in after routing, so no decap: its M1 can break spacing to wires.

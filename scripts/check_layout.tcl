@@ -169,7 +169,8 @@ set soft 0
 set hard 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[um [$box yMin]] < $bank_y0 - 0.01 || [um [$box yMax]] > $bank_y1 + 0.01} { continue }
+  # The macros sit on M4 tracks, up to one track pitch from the row they were asked for.
+  if {[um [$box yMin]] < $bank_y0 - 0.05 || [um [$box yMax]] > $bank_y1 + 0.05} { continue }
   if {[$blockage isSoft]} { incr soft } else { incr hard }
 }
 result [expr {$soft == 4 && $hard == 3}] channel_keepouts \
@@ -191,8 +192,8 @@ proc pin_side {bterm} {
 }
 set pin_rules [list \
   {atom_*}                north 0.0  0.5 \
-  {ring_in* ring_out*}    north 0.5  1.0 \
-  {clk rst_n ring_clk ring_rst_n scan_en scan_in*} north 0.35 0.65 \
+  {ring_clk ring_rst_n ring_in* ring_out*} north 0.5 1.0 \
+  {clk rst_n scan_en scan_in*} north 0.35 0.65 \
   {pair_* scan_out*}      south 0.25 0.75 \
   {fr_in*}                west  bank bank \
   {fr_out*}               east  bank bank]
