@@ -28,7 +28,7 @@ $(PNR)/$(1).odb $(PNR)/$(1).def &: $(PNR)/$(1).sha
 	@mkdir -p $(PNR)
 	$(PNR_RUN) flow/$(1).tcl > $(PNR)/$(1).log 2>&1 || { tail -40 $(PNR)/$(1).log; exit 1; }
 endef
-$(foreach stage,floorplan place cts route final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route eco final,$(eval $(call layout_stage,$(stage))))
 
 # For CI the place stage stops once global placement is done and the chains are stitched.
 $(PNR)/3_gpl.odb $(PNR)/3_gpl.def &: $(PNR)/gpl.sha
@@ -85,8 +85,44 @@ $(EQ)/pass: $(EQ)/eqcheck.sha
 
 # Hand-off views
 # Each corner's timing model is written in a session of its own, since a session with both corners loaded gives
-# the fast model the slow clock-to-output.
-$(VIEWS)/$(TOP)_%.lib: $(PNR)/final.odb flow/views.tcl $(SDC_FILES)
+# the fast model the slow clock-to-output. A third session writes the abstract, the netlist and the constraints.
+VIEWS_RUN = RESULTS=$(PNR) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) VIEWS=$(VIEWS) THREADS=$(THREADS) \
+	laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl
+
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(PNR)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)
-	CORNER=$* VIEWS=$(VIEWS) $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
-		|| { tail -40 $(VIEWS)/views_$*.log; exit 1; }
+	CORNER=$* $(VIEWS_RUN) > $(VIEWS)/views_$*.log 2>&1 || { tail -40 $(VIEWS)/views_$*.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc &: $(PNR)/final.odb \
+		flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS)
+	CORNER= $(VIEWS_RUN) > $(VIEWS)/views_abstract.log 2>&1 || { tail -40 $(VIEWS)/views_abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(PNR)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# Four-state reset simulation
+.PHONY: reset-x scan-shift
+reset-x:
+	poppy sim -f tests/reset_x/files.f --top posadas_clb_reset_x_tb --seed 1
+
+# Scan shift simulation on the stitched netlist, with both clocks at the shift period
+# The kit's cell models carry the RVT suffix, so a copy renamed for the LVT and SLVT cells of the netlist
+# is written first. Their primitives are guarded by ifdef, so both copies can be read together.
+SCAN_DIR ?= $(BUILD)/scan_shift
+SCAN_NETLIST ?= $(PNR)/final.v
+SCAN_CHAINS ?= $(PNR)/scan_chains.txt
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+$(SCAN_DIR)/cells.v:
+	@mkdir -p $(SCAN_DIR)
+	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v; done > $@.new
+	mv $@.new $@
+
+scan-shift: $(SCAN_DIR)/cells.v
+	poppy sim -f tests/scan_shift/files.f $(SCAN_DIR)/cells.v $(SCAN_NETLIST) -nospecify --timescale 1ns/1ps \
+		--top posadas_clb_scan_shift_tb --seed 1 +chains=$(SCAN_CHAINS) \
+		-GPORTS=$$(( $$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(SCAN_NETLIST)) + 1 )) \
+		+scan_flops=$$(grep -c '^ *SDFHx[0-9]*_ASAP7' $(SCAN_NETLIST)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+		status=$$?; grep -E '^chain|SCAN SHIFT|rror' $(SCAN_DIR)/scan_shift.log; exit $$status
