@@ -74,8 +74,10 @@ set tap_distance 25.0
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 10.8 0.30}
-set m6_strap {0.288 0.096 10.8 0.513}
+# M5 and M6 at 5.4 um: at 10.8 um the count memory read 4.5% of static drop
+# against the 3% limit. M7 at 10.8 um as well left an open net in the match band.
+set m5_strap {0.12 0.072 5.4 0.30}
+set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.224 21.6 2.0}
 set m8_strap {1.6 1.0 21.6 3.0}
 set m9_strap {1.6 1.0 21.6 3.0}
