@@ -17,7 +17,7 @@ THREADS ?= 8
 LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco final views picture equiv bench early ci-flow check-layout \
+.PHONY: synth floorplan place cts route eco final views picture equiv bench function early ci-flow check-layout \
 	check-targets signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -83,6 +83,10 @@ equiv: $(EQ)/pass
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# Bench, coverage and mutants, as CI runs them
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
 early: $(PNR)/3_gpl.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_gpl.def
 
@@ -102,15 +106,23 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
 	@ls -l $@
 
-signoff: $(PNR)/final.def
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off, then the project's own checks of what it does not measure
+SIGNOFF_SCRIPTS := check-layout check-targets scan-shift reset-x
+signoff: $(PNR)/final.def views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; \
+		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed = 0 ]
 
 # Test
 # Steps after ci-flow need its placed design, so they are counted as failed without a run when it fails.
 test:
 	@passed=0; failed=0; placed=1; \
-	for step in bench ci-flow early equiv check-layout; do \
-		if [ $$step != bench ] && [ $$step != ci-flow ] && [ $$placed = 0 ]; then \
+	for step in function ci-flow early equiv check-layout; do \
+		if [ $$step != function ] && [ $$step != ci-flow ] && [ $$placed = 0 ]; then \
 			echo "FAIL $$step (not run: no placed design)"; failed=$$((failed + 1)); continue; \
 		fi; \
 		echo "== $$step"; \
