@@ -388,6 +388,20 @@ sets the outline.
      - 226.6 × 139.9 (die 230.9 × 144.2)
      - synthesized, 51,030 logic cells
 
+RTL freeze
+----------
+
+The RTL is frozen at ``MATCH_UNITS`` 12 and ``SCAN_CHAINS`` 30, and the outline
+with it. The synthesized netlist holds 51,030 logic cells with 8,693 um² of
+standard cells, and the nine macros take 5,899 um², so the core is::
+
+   core area = (8,693 + 5,899) / 0.46 = 31,722 um²,  drawn as 31,690 um²
+   core      = 226.584 x 139.860 um (1.620:1, on the row and track grid)
+   die       = 230.904 x 144.180 um (1.601:1), 33,292 um² with a 2.16 um margin
+
+which gives 46.05% starting utilization. Later RTL changes need a reason from a
+report, a review or a failing test, and the outline stays.
+
 Scan adds about 0.07 um² a flop after the floorplan, and buffers come on top
 (see Size), and the placed utilization will read higher than 46%. The
 floorplan check in CI holds the utilization on the basis above.

@@ -58,3 +58,13 @@ the standard-cell area without macros.
      -
      - 8,573
      - 04_sizing_at_12_units.rst
+   * - 05 layout closure and the static drop
+     - 1b3a771
+     - GDS, sign-off --only
+     - +60.9
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 
+     - 05_layout_closure_and_ir.rst
