@@ -21,10 +21,14 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 }
 
 # Electrical repair
-# A fanout limit gives scan_en and the other wide nets a buffer tree.
+# A fanout limit gives scan_en and the other wide nets a buffer tree. Both
+# modes hold scan_en constant, and repair passes over a constant net, so its
+# case analysis is taken off for this step. Sign-off still checks its slew.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc $sdc_func
 global_connect
 
 # Legal placement and setup repair at SS

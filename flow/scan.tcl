@@ -30,23 +30,21 @@ foreach inst [$block getInsts] {
 }
 
 # Chain counts
-# The core clock gets chains of about scan_flops_per_chain flops; every other
-# clock gets one chain, since its flops are few.
+# Every other clock gets one chain, since its flops are few, and the core clock
+# takes every port left, so that no scan port is left unconnected. The port
+# count is sized in the RTL for about scan_flops_per_chain flops a core chain.
 set total_chains 0
 foreach clock_name $chain_clocks {
-  set count [llength [dict get $flops_of $clock_name]]
-  if {$clock_name eq "clk"} {
-    set chains [expr {max(1, round(double($count) / $scan_flops_per_chain))}]
-  } else {
-    set chains 1
+  if {$clock_name ne "clk"} {
+    dict set chains_of $clock_name 1
+    incr total_chains
   }
-  dict set chains_of $clock_name $chains
-  incr total_chains $chains
 }
-if {$total_chains > $scan_chain_ports} {
-  set other [expr {$total_chains - [dict get $chains_of clk]}]
-  dict set chains_of clk [expr {$scan_chain_ports - $other}]
-  set total_chains $scan_chain_ports
+dict set chains_of clk [expr {$scan_chain_ports - $total_chains}]
+set total_chains $scan_chain_ports
+set core_length [expr {[llength [dict get $flops_of clk]] / double([dict get $chains_of clk])}]
+if {$core_length > 1.1 * $scan_flops_per_chain} {
+  puts "scan: core chains of [format %.0f $core_length] flops, above the planned $scan_flops_per_chain"
 }
 
 proc inst_x {inst} { return [lindex [$inst getLocation] 0] }
