@@ -66,5 +66,19 @@ the standard-cell area without macros.
      - +5.5
      - 0
      - 0
-     - 
+     -
      - 05_layout_closure_and_ir.rst
+   * - 06 whole sign-off at 12 units
+     - 89c47cd
+     - GDS, sign-off FAIL (drc)
+     - +88.8
+     - 0
+     - +7.3
+     - 0
+     - 1
+     - 11,265
+     - 06_whole_signoff_12_units.rst
+
+runs/signoff.csv holds the main figures of the last whole run, written by
+``signoff run --record``; sign-off's check ``record`` compares later runs
+with it.
