@@ -52,7 +52,12 @@ case analysis off.
 
 The one DRC marker lies on pin B of ``u_match[6].u_unit._2136_`` (an OR2x2),
 where the router's M1 access meets the cell's V0. The router's own checker
-reports nothing there. The project's checks on the same layout: scan shift
+reports nothing there. A scripted ECO that took up the wire of the net on that
+pin (``u_match[6].u_unit._0216_``) and routed it again, with no cell changed,
+could not close it: the router left one violation after six rounds and the net
+open, so extraction stopped. The pin needs room, which means moving the cell in
+an ECO on the routed database, and that is not done yet. The ECO change was not
+kept. The project's checks on the same layout: scan shift
 passed on all 30 chains (17,211 flops), the four-state reset run passed, and
 check-targets passed every item but one, the memory clock pins at +50.4 ps
 from the registers' mean at SS against its own bound of 50 ps.
