@@ -117,8 +117,8 @@ specification as stated, and given the test or run that covers it.
      - The pair-FIFO credit loop (about eight cycles) was longer than the
        four-entry FIFOs, so the stream issued 4 beats in 8 cycles even with no
        pair passing.
-     - FIFOs deeper than the loop (12 entries), carried into the size and
-       area tables.
+     - FIFOs deeper than the loop, carried into the size and area tables.
+       Twelve entries still stalled on bursts (run 02), so they are 16.
      - bench runs backpressure (threshold 0 and a wide threshold) and workload
        (credit_stall_cycles)
    * - B2

@@ -157,13 +157,13 @@ software tells them apart by hop. While a node's ring reset is asserted its
 Scan
 ====
 
-The block has 20 chains (``scan_in[19:0]`` on the north edge and
-``scan_out[19:0]`` on the south). Chain 0 runs on ``ring_clk`` and chains 1 to
-19 on ``clk``, and no chain mixes clocks. Shift runs both clocks at 10 ns with
+The block has 30 chains (``scan_in[29:0]`` on the north edge and
+``scan_out[29:0]`` on the south). Chain 0 runs on ``ring_clk`` (287 flops) and
+chains 1 to 29 on ``clk`` (583 or 584 flops each), and no chain mixes clocks. Shift runs both clocks at 10 ns with
 ``scan_en`` high. ``scan_en`` is held low in functional mode, and it also forces
 all clock gates open. The block buffers ``scan_en`` inside, and the chip drives
-it as one pin. The ten reset synchronizer flops are not scanned. The length
-of each chain is recorded once the chains are stitched.
+it as one pin. The ten reset synchronizer flops are not scanned. The chain
+order is written by the layout to ``scan_chains.txt`` beside the final DEF.
 
 Supplies and IR drop
 ====================
@@ -173,19 +173,23 @@ to the M9 straps from above. Signals use M1 to M7 only.
 
 The static drop limit is 3% of the supply on each rail (21 mV at 0.7 V),
 counted from the bumps to the cells, and the drops of the chip's grid and of
-the block add. The block takes 1% of each rail (7 mV), measured from its own
-M9 pins at the power of the workload run, and leaves 2% (14 mV) for the chip's
-grid and bumps above the block. The block's power assumes 3 mW for each of the
-eight banks and 4 mW for the count memory, both estimates. The macros alone
-draw about 40 mA a rail.
+the block add. Measured from the block's own M9 pins at the power of the
+workload run (80.3 mW at TT), the block takes 2.33% (16.3 mV) on its worst rail,
+at the count memory, which leaves 0.67% (4.7 mV) for the chip's grid and bumps
+above it. That share is tight, so the chip should feed the block's M9 straps
+along their length rather than at their ends. The block's power assumes 3 mW
+for each of the eight banks and 4 mW for the count memory, both estimates,
+which are 56.3 mW of the total.
 
 Still open
 ==========
 
-* ``MATCH_UNITS``, and with it the outline, which is fixed at RTL freeze,
-* the final pin coordinates and the M8 and M9 strap pitch,
-* the block's power and static drop from the routed run,
-* the Liberty, LEF and GDS of a signed-off run, which are not built yet,
-* scan chain membership and lengths,
-* characterised SRAM views, without which the macro figures stay
-  estimates.
+* one DRC marker at a cell pin in the match band (signoff/pending),
+* the memory clock pins arrive up to 50.4 ps after the registers at SS,
+  against the project's own bound of 50 ps,
+* characterised SRAM views, without which the macro timing, power and drop
+  figures stay estimates.
+
+The outline, pins, chains and views come from the layout of the last run in
+``runs/``, and ``make views`` writes the LEF, SS and FF Liberty, netlist, SPEF
+and SDC into ``build/posadas_clb/views``.

@@ -12,8 +12,8 @@ specification.
 Ports
 =====
 
-The top has the parameters ``MATCH_UNITS`` (8 unless synthesis sets it, 6 to
-12) and ``SCAN_CHAINS`` (20). All data ports are sampled and driven on the
+The top has the parameters ``MATCH_UNITS`` (12, from 6 to 12 allowed) and
+``SCAN_CHAINS`` (30). All data ports are sampled and driven on the
 rising edge of their clock.
 
 .. list-table::

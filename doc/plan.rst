@@ -104,7 +104,7 @@ Units and pipeline
        clock at SS.
    * - ``u_pair_out``
      - pair output
-     - A FIFO of 12 entries per unit, a round-robin pick of two a cycle, the
+     - A FIFO of 16 entries per unit, a round-robin pick of two a cycle, the
        output register and a skid register that keeps ``pair_ready`` out of
        the pick. The stream engine issues a beat only with credit in all the
        units' FIFOs, so no pair is dropped.
@@ -126,8 +126,11 @@ of the rows) while the previous cell streams, and skips empty home cells. Rows,
 groups and cells follow each other with no bubble.
 
 The credit loop of the pair FIFOs (bank read, lane, M0 to M4, FIFO write and
-credit return) is about nine cycles long. We make each FIFO 12 entries deep, so
-credit does not hold the stream while the output link keeps up with the pairs.
+credit return) is about nine cycles long, so nine entries of each FIFO are
+always spoken for by beats in flight. With 12 entries only three were left for
+a burst of passes in one unit, and home-cell rows pass far more often than the
+average, so credit held the stream (run 02). We make each FIFO 16 entries deep,
+which leaves seven for bursts.
 
 Bank priority
 -------------
@@ -463,7 +466,7 @@ The register file's storage is one fenced, contiguous region (an exclusive
 region) at the centre of the match band, under the middle of the bank row.
 Half the match units sit to its west and half to its east, which keeps each
 read port within about 100 um.
-The 512 read bits (at 8 units) run horizontally in the match band. Each read
+The 768 read bits (at 12 units) run horizontally in the match band. Each read
 port reaches its unit's M0 register in one cycle, with no timing exception.
 The register file is flop-and-mux logic from RTL, with no latch arrays.
 
