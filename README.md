@@ -43,6 +43,20 @@ Power on the workload is 80.3 mW at TT, of which 56.3 mW is the memories'
 assumed figure, so power and drop are estimates. The SRAM views are typical
 only and derated by 10%, so paths through the memories are estimates too.
 
+## Known weaknesses
+
+- Two mutants survive (28 of 30 caught): the reset term in the clock gate of
+  register-file entry 10, whose flops have no reset and are always written
+  before they are read, and a lost reset on the first flop of the ring-reset
+  synchronizer on `clk`, which only moves the release of the snapshot
+  handshake's core half by one cycle while its request is low. No test at the
+  ports has shown either.
+- The DRC marker and the memory clock arrival in `signoff/pending` are open.
+- Timing, power and drop through the memories rest on typical-only views,
+  derated by 10%, and on assumed macro powers.
+- CI took 27 minutes on a clean clone, against an aim of 20, with another
+  sign-off check running beside it.
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is
