@@ -52,6 +52,8 @@ only and derated by 10%, so paths through the memories are estimates too.
   handshake's core half by one cycle while its request is low. No test at the
   ports has shown either.
 - The DRC marker and the memory clock arrival in `signoff/pending` are open.
+  Sign-off runs the DRC deck on 72 of the die's 360 windows, so windows it did
+  not draw are unchecked.
 - Timing, power and drop through the memories rest on typical-only views,
   derated by 10%, and on assumed macro powers.
 - CI took 27 minutes on a clean clone, against an aim of 20, with another
