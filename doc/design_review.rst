@@ -157,3 +157,66 @@ specification as stated, and given the test or run that covers it.
      - runs/ record of the first global route (congestion in the bank
        channels), sign-off timing at SS on the stage-to-stage paths (delay and
        slew)
+
+Second reading of the plan
+==========================
+
+A later reading of the plan and the requirements worked four more cases through
+it. Two were faults of the plan that the design had carried, and were fixed in
+the RTL, the specification and the reference model. The other two were already
+settled in the specification, and each now has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Records in cells 4 and 5 back to back. Both cells are fields of count
+       word 1, so B reads the word on the edge at which A's masked write
+       lands. A compare on the cell misses that, and B takes undefined data.
+     - Already settled. The in-flight compare works on the word
+       (cell[7:2]) and forwards the whole updated word before the field
+       select, and the memory model returns X on a same-edge read of the word
+       being written.
+     - bench run neighbours, against the model; it fails on a copy of the
+       count unit that compares whole cells
+   * - R2
+     - high
+     - A source that sends frame 0 whole after power-up lost it. The block
+       dropped the count pass up to its ``atom_last`` and then the scatter
+       pass as the wrong kind, so frame 0 gave no pairs and no ``pair_last``.
+     - GRID bit 24 (frame start), taken from the first set applied after a
+       core reset. With it set the first count pass is taken, and with it
+       clear records are dropped up to the next ``atom_last`` as before.
+     - bench run frame_start; it fails on the design before the fix
+   * - R3
+     - medium
+     - With ``atom_valid`` held high and frames queued, a set that became
+       pending while frame f streamed and f+1 was scattered could wait
+       forever if the block only applied it at a natural gap.
+     - Already settled. No count pass opens while a set is pending, and an
+       opened count pass that has taken no record is withdrawn, so the block
+       drains after f+1 and f+2 is the first frame on the new set.
+     - bench run pending; it fails on a copy of the count unit that opens
+       passes with a set pending
+   * - R4
+     - high
+     - ``rst_n`` fell just before a ``clk`` edge and cleared the pin-group
+       reset copies at once, so ``atom_ready`` and ``pair_valid`` changed
+       inside a neighbour's setup window. Static timing does not see that
+       path, and RTL simulation shows a clean level.
+     - Each reset clears only the first flop of a three-flop synchronizer,
+       and one synchronized core reset both resets the core and gates the two
+       handshake outputs, which now change only at ``clk`` edges. The ring
+       reset works the same way, so ``ring_out`` never carries a half-cleared
+       flit.
+     - a monitor in every bench run that fails on any change of
+       ``atom_ready``, ``pair_valid`` or ``ring_out`` away from a rising
+       edge of its clock; it fails on the design before the fix. Sign-off's
+       output timing covers the paths to both ports

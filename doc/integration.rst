@@ -113,18 +113,23 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low. Either may be asserted and
 released at any time and in either order, with no relation to the other clock.
 Each is synchronized inside the block, and the chip needs no synchronizer of its
-own. Hold each low for at least two cycles of its own clock.
+own. A pulse of any length gives a full reset, but the reset's own clock must
+run for it to take effect.
 
-``atom_ready`` and ``pair_valid`` fall as soon as ``rst_n`` falls, through a
-short path inside the block. To stop a transfer at a given ``clk`` edge,
-``rst_n`` must fall at least one clock period before that edge. The block's
-constraints bound all paths from ``rst_n`` to one core period.
+The reset reaches the logic through three flops, so every output changes only
+right after a clock edge and is timed like any other output. With ``rst_n``
+falling between ``clk`` edges 0 and 1, ``atom_ready`` and ``pair_valid`` fall
+right after edge 2, and transfers at edges 1 and 2 still complete. The
+receiver and the sender must count those with the abandoned frames. The
+block's constraints bound the path from ``rst_n`` to the first flop to one
+core period.
 
 A core reset abandons the frames in flight, and their ``pair_last`` beats are
 not sent. The pair receiver must treat a core reset as the end of any frame it
-was receiving, and the atom sender must expect the records up to its next
-``atom_last`` to be dropped. After a core reset the block comes up
-unconfigured. Software writes APPLY over the ring once (the ring shadow
+was receiving. A sender that starts again from a frame boundary after the
+reset sets GRID bit 24 (frame start) in the first set it applies, and its first
+frame is then taken. Otherwise records up to the next ``atom_last`` are dropped.
+After a core reset the block comes up unconfigured. Software writes APPLY over the ring once (the ring shadow
 survives), and ``atom_ready`` rises once the count memory is clear. A ring
 reset alone leaves the data path running.
 
@@ -162,7 +167,8 @@ The block has 30 chains (``scan_in[29:0]`` on the north edge and
 chains 1 to 29 on ``clk`` (583 or 584 flops each), and no chain mixes clocks. Shift runs both clocks at 10 ns with
 ``scan_en`` high. ``scan_en`` is held low in functional mode, and it also forces
 all clock gates open. The block buffers ``scan_en`` inside, and the chip drives
-it as one pin. The ten reset synchronizer flops are not scanned. The chain
+it as one pin. The first flop of each of the three reset synchronizers is not
+scanned. The chain
 order is written by the layout to ``scan_chains.txt`` beside the final DEF.
 
 Supplies and IR drop

@@ -198,7 +198,8 @@ DROPS[15:0], and a dropped record's ``atom_last`` still ends its pass.
 * A pass of the wrong kind (a scatter pass when a count pass is expected, or
   the reverse) is dropped whole, and the block goes on expecting the same
   kind.
-* After a core reset, records are dropped up to and including the next
+* After a core reset, unless the first applied set has frame start
+  (GRID bit 24) set, records are dropped up to and including the next
   ``atom_last``, and the block then expects a count pass.
 
 A frame is flagged bad when its scatter pass has a different number of records
@@ -365,7 +366,8 @@ bits and wrap.
    * - 0x01
      - GRID
      - RW
-     - [7:0] n_x, [15:8] n_y, [23:16] n_z. Reset 0
+     - [7:0] n_x, [15:8] n_y, [23:16] n_z, [24] frame start (see First
+       access after a core reset). Reset 0
    * - 0x02
      - THRESHOLD
      - RW
@@ -385,7 +387,7 @@ bits and wrap.
    * - 0x05
      - ACTIVE_GRID
      - RO
-     - active n_x, n_y, n_z, laid out as GRID
+     - active n_x, n_y, n_z, laid out as GRID [23:0]
    * - 0x06
      - ACTIVE_THRESHOLD
      - RO
@@ -431,7 +433,7 @@ scatter pass still opens for a frame whose count pass has been accepted, and
 the frames already taken run to the end. The
 block is drained when no pass is in progress, no scattered frame waits to
 stream, the stream engine is idle and the last ``pair_last`` beat has been
-accepted. The set is then checked:
+accepted. The next count pass opens at most 8 ``clk`` cycles after that beat. The set is then checked:
 
    n_x ≥ 3, n_y ≥ 3, n_z ≥ 2 and n_x · n_y · n_z ≤ 256
 
@@ -507,6 +509,11 @@ Where requests meet
      - "Apply wanted" is set, and a new request rises once the handshake is
        idle, carrying the shadow as it stands then. Several such writes give
        one further apply.
+   * - a set pending while frames arrive back to back (``atom_valid`` held
+       high, frame f streaming and f+1 scattered)
+     - No count pass opens while the set is pending, so frame f+2 waits. Once
+       f and f+1 have ended the block is drained, the set is applied, and
+       f+2 and later frames use it. Frames f and f+1 keep the old set.
    * - a second set reaching the core while one is pending
      - The later set replaces the pending one, and only the later set is
        checked and applied (or refused) at the boundary.
@@ -516,9 +523,14 @@ Where requests meet
 Resets
 ======
 
-Each reset asserts asynchronously and is released synchronously, two edges of
-its own clock after it rises. Hold each reset low for at least two cycles of
-its clock.
+Each reset is taken asynchronously at its port by the first flop of a
+three-flop synchronizer, and acts on the logic only through the synchronizer's
+output, so it asserts and releases at edges of its own clock. A pulse of any
+length gives a full reset, and the clock must run for the reset to take effect.
+With the reset falling between edges 0 and 1 of its clock, the logic takes its
+reset values at edge 3, and transfers at edges 1 and 2 complete as usual. Every
+output of the block changes only right after a rising edge of its clock, in
+reset as in operation.
 
 .. list-table::
    :header-rows: 1
@@ -528,10 +540,12 @@ its clock.
      - Core reset (``rst_n``) alone
      - Ring reset (``ring_rst_n``) alone
    * - ports in reset
-     - ``atom_ready`` and ``pair_valid`` are low from the moment ``rst_n``
-       falls, and no transfer happens at any edge while it is low
-     - ``ring_out`` is 0 from the first ``ring_clk`` edge after
-       ``ring_rst_n`` falls, and flits presented from that edge on are lost
+     - ``atom_ready`` and ``pair_valid`` fall right after edge 2 and stay
+       low until the reset has been released, so no transfer happens at
+       edge 3 or later while the core is in reset. A record or beat
+       transferred at edge 1 or 2 belongs to the abandoned frames
+     - ``ring_out`` is 0 from edge 3, and flits presented from that edge on
+       are lost. Flits presented at edges 1 and 2 are handled as usual
    * - frames in flight
      - abandoned, with no further beat and no ``pair_last`` for them
      - run on unchanged
@@ -561,27 +575,36 @@ its clock.
 First access after a core reset
 -------------------------------
 
-In the first cycle after ``rst_n`` rises ``atom_ready`` is low. It rises once
-the count memory is clear and a configuration has been applied. The shadow
-survives the reset, and a single write of APPLY is enough. If an apply request
-was still up, the block may come up configured without one. A testbench
-therefore reads STATUS and writes APPLY when configured is 0. The first records
-taken are then dropped up to and including the next ``atom_last``, and the
+The core leaves reset two ``clk`` edges after the first edge at which
+``rst_n`` is high, and ``atom_ready`` is low in the first cycle after that. It
+rises once the count memory is clear and a configuration has been applied. The
+shadow survives the reset, and a single write of APPLY is enough. If an apply
+request was still up, the block may come up configured without one. A
+testbench therefore reads STATUS and writes APPLY when configured is 0. The
 first frame after the reset uses half 0.
 
-Example: the sender had sent the count pass of frame F when the reset came, and
-after the reset it sends the scatter pass of F, then frames G and H. The
-scatter pass of F is dropped by the rule above, and G is the first frame. A
-sender that starts afresh with frame F after the reset loses F instead. Its
-count pass is dropped by the rule above and its scatter pass as the wrong
-kind.
+What happens to the first records depends on GRID bit 24 (frame start) of the
+first set applied after the reset. With the bit at 1 the sender promises to
+start at a frame boundary, and the first count pass is taken as usual. With the
+bit at 0 the block cannot tell where the sender stands, so it drops records up
+to and including the next ``atom_last`` and then expects a count pass. Only the
+first set applied after a reset decides, and the bit of later sets has no
+effect.
+
+Example: the sender had sent the count pass of frame F when the reset came.
+A sender that starts afresh with frame F after the reset sets frame start, and
+F is the first frame. A sender that goes on with the scatter pass of F, then
+frames G and H, clears it. The scatter pass of F is then dropped, and G is the
+first frame. With frame start clear, a sender that starts afresh with F loses
+F, whose count pass is dropped by the rule above and whose scatter pass as the
+wrong kind.
 
 ``pair_valid`` stays low after the reset until the first frame has streamed.
 
 First access after a ring reset
 -------------------------------
 
-The synchronized ring reset is released at the second ``ring_clk`` edge after
-``ring_rst_n`` rises. Flits presented up to that edge are lost, and the flit
-presented at the next edge is executed. The status registers read 0 until the
+The synchronized ring reset is released at the third ``ring_clk`` edge from
+the first edge at which ``ring_rst_n`` is high. Flits presented up to that edge
+are lost, and the flit presented at the next edge is executed. The status registers read 0 until the
 first snapshot completes.

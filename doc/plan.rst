@@ -292,7 +292,7 @@ data of a handshake is held stable while its request is up.
      - snapshot register (status counters)
    * - core reset
      - ``rst_n`` to ``clk``
-     - ``u_rst_core``, ``u_rst_atom``, ``u_rst_pair``
+     - ``u_rst_core``
      -
    * - ring reset
      - ``ring_rst_n`` to ``ring_clk``
@@ -312,14 +312,30 @@ least 2 ns after the data was launched, and on the ring side at least 20 ns.
 Resets
 ------
 
-Both resets are active low. Each asserts asynchronously and is released
-synchronously in its own domain by ``posadas_reset_sync``. Logic behind it uses
-the synchronized reset synchronously, because ASAP7 scan flops have no
-asynchronous reset. ``atom_ready`` and ``pair_valid`` are ANDed with a
-synchronizer copy of the core reset placed beside each pin group, whose output
-falls as soon as ``rst_n`` falls. No transfer is therefore taken on the first
-edge of a reset. What each reset alone does at the ports is specified in the
-interface specification, section Resets.
+Both resets are active low and are asserted asynchronously at their ports.
+``posadas_reset_sync`` holds three flops on its domain's clock. The raw reset
+clears only the first (``meta``), and two plain flops (``settle`` and
+``rst_n_sync``) follow it, so the synchronized reset changes only at clock
+edges, when it asserts as well as when it releases. Logic behind it uses the
+synchronized reset synchronously, because ASAP7 scan flops have no asynchronous
+reset. The first flop catches a reset pulse of any length, so even a glitch
+gives a full reset of at least one cycle. The clock must run for a reset to
+take effect.
+
+Take the core reset as an example. With ``rst_n`` falling between ``clk`` edges
+0 and 1, ``settle`` falls at edge 1, the synchronized reset at edge 2, and the
+core takes its reset values at edge 3. On release, ``meta`` rises at the first
+edge with ``rst_n`` high and the core leaves reset two edges later.
+``atom_ready`` and ``pair_valid`` are ANDed with the same synchronized reset
+that resets the core, so they fall right after edge 2. A transfer at edge 1 or
+2 completes as usual and belongs to the frames that the reset abandons, and no
+transfer is taken while the logic behind a port is in reset. Both handshake
+outputs change only right after a ``clk`` edge, so a neighbour never sees one
+change inside its setup window, and static timing covers every path to them.
+The ring reset works the same way on ``ring_clk``, so ``ring_out`` also changes
+only at clock edges and a reset never forwards a half-cleared flit. What each
+reset alone does at the ports is specified in the interface specification,
+section Resets.
 
 The apply handshake follows the two resets in the usual way, with its ring half
 on the ring reset and its core half on the core reset. The core half of the
@@ -330,7 +346,8 @@ ring copies it.
 Scan
 ----
 
-Every flop is a scan flop except the ten flops of the five reset synchronizers.
+Every flop is a scan flop except the first flop of each of the three reset
+synchronizers, which has an asynchronous clear.
 Chains do not mix clocks. Of the 30 chains (``SCAN_CHAINS``), chain 0 is on
 ``ring_clk`` (about 290 flops) and chains 1 to 29 are on ``clk``, about 585
 flops each at ``MATCH_UNITS`` 12 (17,221 flops in all). Flops are swapped to scan
@@ -734,8 +751,11 @@ Verification
 
 The reference model gives the exact pair set and slots of each frame, and the
 testbench uses it as its scoreboard. The testbench is written from the
-interface specification, and reads ``MATCH_UNITS`` from the ID register. Its
-runs:
+interface specification, and reads ``MATCH_UNITS`` from the ID register. A run
+may hold several tests, each from power-up, because sign-off takes at most 12
+runs. In every run a monitor fails any change of ``atom_ready`` or
+``pair_valid`` away from a rising ``clk`` edge, and of ``ring_out`` away from a
+rising ``ring_clk`` edge. The runs:
 
 .. list-table::
    :header-rows: 1
@@ -749,26 +769,34 @@ runs:
    * - random
      - three or more back-to-back frames of different distributions, dense and
        empty cells, cells of more than one group
-   * - bypass
+   * - bypass, neighbours
      - one cell and one count-memory word on back-to-back records, bank
-       conflicts
+       conflicts, then neighbouring cells of one word in every order with
+       ``atom_valid`` held high and no gap in either pass
    * - backpressure
      - ``pair_ready`` low at random, threshold 0 and a wide threshold
-   * - config
+   * - config, pending
      - configuration between frames and during a long frame, a second ring
-       write before the drain, refused sets
+       write before the drain, refused sets, then a set requested with four
+       frames queued back to back, which must hold off the third frame's
+       count pass and reach it within 8 cycles of the drain
    * - sizes
      - frames of 1, 1,024 and 1,025 records, passes of the wrong kind,
        mismatched passes (record counts, one and two atoms moved across a cell
        boundary)
    * - core_reset
-     - core reset in each pass and in the stream, ``rst_n`` asserted between
-       edges with ``atom_valid`` and ``pair_ready`` high, an access in the
-       first cycle after reset
+     - core reset in each pass and in the stream, ``rst_n`` asserted and
+       released 10 ps before an edge with ``atom_valid`` and ``pair_ready``
+       high, transfers at the two edges before the reset takes effect, an
+       access in the first cycle after reset
    * - ring_reset
-     - ring reset in mid-traffic and inside each handshake window
-   * - ring
-     - register access, unused addresses, hop forwarding, the force-return bus
+     - ring reset in mid-traffic and inside each handshake window, a flit on
+       the first edge after release
+   * - frame_start, ring
+     - frame 0 sent whole after power-up with frame start set, a reset
+       between frames and one inside a scatter pass, frame start clear and
+       set only in a later set, then register access, unused addresses, hop
+       forwarding and the force-return bus
 
 Sign-off runs these on the RTL, and on the synthesized and final netlists from
 three random starts and from all ones. Random starts also fill the memories, so

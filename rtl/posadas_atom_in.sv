@@ -1,12 +1,11 @@
 // Input skid buffer of the atom stream. atom_ready comes from a flop and is gated by the
-// pin-group reset copy, so no transfer is taken while the core is in reset. An accepted
+// synchronized core reset, so no transfer is taken while the core is in reset. An accepted
 // atom_last closes the input until the count unit opens the next pass with pass_open. An open
 // pass that has taken no record is withdrawn while pass_hold is high, so a pending
 // configuration can be applied before the next frame's first record.
 module posadas_atom_in (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        pin_rst_n,
   input  logic        atom_valid,
   output logic        atom_ready,
   input  logic [63:0] atom_data,
@@ -35,7 +34,7 @@ module posadas_atom_in (
   logic        skid_valid_next;
   logic        pass_active_next;
 
-  assign atom_ready = ready_q & pin_rst_n;
+  assign atom_ready = ready_q & rst_n;
   assign take = atom_valid & atom_ready;
   assign head_load = ~out_valid | out_ready;
 

@@ -36,8 +36,6 @@ module posadas_clb #(
   logic core_rst_n;
   logic ring_rst_sync_n;
   logic ring_rst_core_n;
-  logic atom_pin_rst_n;
-  logic pair_pin_rst_n;
 
   posadas_reset_sync u_rst_core (
     .clk        (clk),
@@ -57,24 +55,13 @@ module posadas_clb #(
     .rst_n_sync (ring_rst_core_n)
   );
 
-  posadas_reset_sync u_rst_atom (
-    .clk        (clk),
-    .arst_n     (rst_n),
-    .rst_n_sync (atom_pin_rst_n)
-  );
-
-  posadas_reset_sync u_rst_pair (
-    .clk        (clk),
-    .arst_n     (rst_n),
-    .rst_n_sync (pair_pin_rst_n)
-  );
-
   // configuration and status
   logic [7:0]  cfg_n_x;
   logic [7:0]  cfg_n_y;
   logic [7:0]  cfg_n_z;
   logic [19:0] cfg_threshold;
   logic        cfg_valid;
+  logic        frame_start;
   logic        apply_pending;
   logic        drained;
   logic        clearing;
@@ -100,6 +87,7 @@ module posadas_clb #(
     .cfg_n_z           (cfg_n_z),
     .cfg_threshold     (cfg_threshold),
     .cfg_valid         (cfg_valid),
+    .frame_start       (frame_start),
     .apply_pending     (apply_pending),
     .drained           (drained),
     .clearing          (clearing),
@@ -136,7 +124,6 @@ module posadas_clb #(
   posadas_atom_in u_atom_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .pin_rst_n    (atom_pin_rst_n),
     .atom_valid   (atom_valid),
     .atom_ready   (atom_ready),
     .atom_data    (atom_data),
@@ -197,6 +184,7 @@ module posadas_clb #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .cfg_valid      (cfg_valid),
+    .frame_start    (frame_start),
     .apply_pending  (apply_pending),
     .drained        (drained),
     .clearing       (clearing),
@@ -404,7 +392,6 @@ module posadas_clb #(
   ) u_pair_out (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pin_rst_n      (pair_pin_rst_n),
     .scan_en        (scan_en),
     .in_valid       (match_valid),
     .in_pass        (match_pass),

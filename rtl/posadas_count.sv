@@ -8,6 +8,7 @@ module posadas_count (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cfg_valid,
+  input  logic        frame_start,
   input  logic        apply_pending,
   output logic        drained,
   output logic        clearing,
@@ -302,6 +303,9 @@ module posadas_count (
       stat_bad_frame <= 1'b0;
       stat_drop <= accept & ~keep;
 
+      if (frame_start) begin
+        resync <= 1'b0;
+      end
       if (accept) begin
         pass_first <= 1'b0;
       end

@@ -9,7 +9,6 @@ module posadas_pair_out #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          pin_rst_n,
   input  logic                          scan_en,
   input  logic [MATCH_UNITS-1:0]        in_valid,
   input  logic [MATCH_UNITS-1:0]        in_pass,
@@ -251,7 +250,7 @@ module posadas_pair_out #(
     end
   end
 
-  assign pair_valid = out_valid && pin_rst_n;
+  assign pair_valid = out_valid && rst_n;
   assign pair_data = out_data;
   assign pair_mask = out_mask;
   assign pair_last = out_last;

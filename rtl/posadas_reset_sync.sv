@@ -1,4 +1,5 @@
-// Reset synchronizer, asynchronous assertion and synchronous release
+// Reset synchronizer: the raw reset clears only the first stage, and the output
+// comes from a plain flop, so it changes only at clock edges in both directions
 module posadas_reset_sync (
   input  logic clk,
   input  logic arst_n,
@@ -6,15 +7,19 @@ module posadas_reset_sync (
 );
 
   logic meta;
+  logic settle;
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       meta <= 1'b0;
-      rst_n_sync <= 1'b0;
     end else begin
       meta <= 1'b1;
-      rst_n_sync <= meta;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    settle <= meta;
+    rst_n_sync <= settle;
   end
 
 endmodule

@@ -19,6 +19,7 @@ module posadas_ring #(
   output logic [7:0]  cfg_n_z,
   output logic [19:0] cfg_threshold,
   output logic        cfg_valid,
+  output logic        frame_start,
   output logic        apply_pending,
   input  logic        drained,
   input  logic        clearing,
@@ -40,7 +41,7 @@ module posadas_ring #(
   localparam logic [7:0] ADDRESS_DROPS = 8'h08;
   localparam logic [7:0] ADDRESS_STALLS = 8'h09;
 
-  localparam int CONFIG_BITS = 44;
+  localparam int CONFIG_BITS = 45;
   localparam int SNAPSHOT_BITS = 144;
 
   // ring flit fields
@@ -55,7 +56,7 @@ module posadas_ring #(
   logic [31:0] read_value;
 
   // ring-domain state
-  logic [23:0]              shadow_grid;
+  logic [24:0]              shadow_grid;
   logic [19:0]              shadow_threshold;
   logic                     apply_wanted;
   logic                     apply_request;
@@ -120,7 +121,7 @@ module posadas_ring #(
   always_comb begin
     case (flit_address)
       ADDRESS_ID: read_value = {16'hc1b0, 8'h01, 8'(MATCH_UNITS)};
-      ADDRESS_GRID: read_value = {8'h00, shadow_grid};
+      ADDRESS_GRID: read_value = {7'h00, shadow_grid};
       ADDRESS_THRESHOLD: read_value = {12'h000, shadow_threshold};
       ADDRESS_APPLY: read_value = {29'd0, apply_ack_ring, apply_request, apply_wanted};
       ADDRESS_STATUS: read_value = {28'd0, status_copy[3:0]};
@@ -166,7 +167,7 @@ module posadas_ring #(
     if (!ring_rst_n) begin
       shadow_grid <= '0;
     end else begin
-      shadow_grid <= flit_data[23:0];
+      shadow_grid <= flit_data[24:0];
     end
   end
 
@@ -252,6 +253,10 @@ module posadas_ring #(
   assign apply_now = apply_pending & pending_settled[1] & drained & ~apply_take;
   assign apply_accept = apply_now & pending_good;
 
+  // The first set applied after a core reset says whether the source starts at a frame
+  // boundary, in which case its first count pass is taken rather than dropped.
+  assign frame_start = apply_accept & ~cfg_valid & pending[24];
+
   // active configuration
   posadas_clock_gate u_active_gate (
     .clk(clk),
@@ -272,7 +277,7 @@ module posadas_ring #(
       cfg_n_x <= pending[7:0];
       cfg_n_y <= pending[15:8];
       cfg_n_z <= pending[23:16];
-      cfg_threshold <= pending[43:24];
+      cfg_threshold <= pending[44:25];
       cfg_valid <= 1'b1;
     end
   end

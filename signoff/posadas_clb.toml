@@ -61,14 +61,14 @@ reason = "request and acknowledge of the apply and snapshot handshakes, each a l
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_atom.meta", "u_rst_atom.rst_n_sync", "u_rst_core.meta", "u_rst_core.rst_n_sync", "u_rst_pair.meta", "u_rst_pair.rst_n_sync"]
-reason = "the core reset asserts asynchronously and is released through a two-flop reset synchronizer on clk"
+to = ["u_rst_core.meta", "u_rst_core.settle", "u_rst_core.rst_n_sync"]
+reason = "the core reset clears only the first flop of a three-flop synchronizer on clk, so the synchronized reset changes only at clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_rst_ring.meta", "u_rst_ring.rst_n_sync", "u_rst_ring_core.meta", "u_rst_ring_core.rst_n_sync"]
-reason = "the ring reset is released through two-flop reset synchronizers, one on ring_clk and one on clk for the core half of the snapshot handshake"
+to = ["u_rst_ring.meta", "u_rst_ring.settle", "u_rst_ring.rst_n_sync", "u_rst_ring_core.meta", "u_rst_ring_core.settle", "u_rst_ring_core.rst_n_sync"]
+reason = "the ring reset clears only the first flop of three-flop synchronizers, one on ring_clk and one on clk for the core half of the snapshot handshake"
 
 [[crossing]]
 scheme = "qualified"
