@@ -59,13 +59,13 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=bypass",
+      "+test=bypass,neighbours",
       "+test=backpressure",
-      "+test=config",
+      "+test=config,pending",
       "+test=sizes",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring",
+      "+test=frame_start,ring",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=core_reset +seed=2"

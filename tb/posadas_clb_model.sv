@@ -10,6 +10,7 @@ package posadas_clb_model_pkg;
     int n_y;
     int n_z;
     int threshold;
+    bit frame_start;
   } grid_config_t;
 
   // record fields
@@ -118,7 +119,7 @@ package posadas_clb_model_pkg;
 
     function new(int units);
       match_units = units;
-      active = '{0, 0, 0, 0};
+      active = '{0, 0, 0, 0, 0};
       configured = 0;
       last_refused = 0;
       refused = 0;
@@ -147,8 +148,11 @@ package posadas_clb_model_pkg;
         end
     endfunction
 
+    // Only the first set taken after a core reset can say that the source starts at a frame
+    // boundary. A refused set is not taken, so it does not count.
     function bit apply(grid_config_t cfg);
       if (config_valid(cfg)) begin
+        if (!configured && cfg.frame_start) dropping = 0;
         active = cfg;
         configured = 1;
         last_refused = 0;

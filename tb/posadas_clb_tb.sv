@@ -53,8 +53,8 @@ module posadas_clb_tb;
   logic [47:0] ring_in = '0;
   logic [47:0] ring_out;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [29:0] scan_in = '0;
+  logic [29:0] scan_out;
 
   posadas_clb dut (
     .clk(clk),
@@ -121,12 +121,49 @@ module posadas_clb_tb;
   longint last_progress = 0;
   posadas_clb_model model;
   int match_units = 8;
-  grid_config_t shadow = '{0, 0, 0, 0};
+  grid_config_t shadow = '{0, 0, 0, 0, 0};
 
   function automatic void fail(string message);
     $display("BENCH FAIL: cycle %0d (%0t): %s", cycle, $time, message);
     $error("bench failed");
     $finish;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // core reset as the block takes it
+
+  // rst_n clears the first of three flops at once, and the other two follow on clk edges, so the
+  // core takes its reset values at the third edge after rst_n falls. Until the first reset the
+  // state is unknown and nothing is judged.
+  bit core_meta = 0;
+  bit core_settle = 0;
+  bit core_sync = 0;
+  bit core_armed = 0;
+  int core_known = 0;
+  bit core_held = 0;
+  int core_releases = 0;
+  bit release_offered = 0;
+
+  always @(negedge rst_n) core_armed = 1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_meta <= 1'b0;
+    else core_meta <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    core_settle <= core_meta;
+    core_sync <= core_settle;
+    if (core_armed && core_known < 2) core_known <= core_known + 1;
+  end
+
+  // Both read the values from before the edge.
+  function automatic bit core_running();
+    return core_known >= 2 && core_sync;
+  endfunction
+
+  function automatic bit core_in_reset();
+    return core_known >= 2 && !core_sync;
   endfunction
 
   // ------------------------------------------------------------------
@@ -138,8 +175,15 @@ module posadas_clb_tb;
   bit ready_low_next = 0;
   longint scan_end_cycle = -1000;
   bit hold_ready_low = 0;
-  bit core_reset_acted = 0;
   longint core_release_cycle = -1000;
+  bit gapless_passes = 0;
+
+  // A set that the model takes with the next accepted record, which may come only once
+  // deferred_frames frames have ended.
+  grid_config_t deferred_set;
+  bit deferred_apply = 0;
+  int deferred_frames = 0;
+  longint deferred_cycle = -1;
 
   longint pass_first_cycle = 0;
   int pass_count = 0;
@@ -185,28 +229,46 @@ module posadas_clb_tb;
       fail($sformatf("watchdog: no progress for %0d cycles (%0d records queued, %0d frames expected)",
                      STALL_LIMIT, atom_queue.size(), expected.size()));
 
-    // no transfer while the core is in reset
-    if (!rst_n && core_reset_acted) begin
-      if (atom_ready === 1'b1) fail("atom_ready high while rst_n is low");
-      if (pair_valid === 1'b1) fail("pair_valid high while rst_n is low");
+    // No transfer at an edge where the core is in reset. Transfers at the two edges before
+    // the first such edge belong to the frames that the reset abandons.
+    if (core_in_reset()) begin
+      if (atom_ready !== 1'b0) fail("atom_ready high at an edge where the core is in reset");
+      if (pair_valid !== 1'b0) fail("pair_valid high at an edge where the core is in reset");
+      if (!core_held) begin
+        core_held = 1;
+        abandon_frames();
+      end
+    end else if (core_running() && core_held) begin
+      core_held = 0;
+      core_releases++;
+      core_release_cycle = cycle;
+      release_offered = atom_valid && pair_ready;
     end
 
     // input ready rules
     if (ready_low_next && atom_ready === 1'b1) fail("atom_ready high in the cycle after an accepted atom_last");
     ready_low_next = 0;
-    if (rst_n && atom_ready === 1'b1 && cycle <= scan_end_cycle)
+    if (core_running() && atom_ready === 1'b1 && cycle <= scan_end_cycle)
       fail("the scatter pass opened before the scan of 64 words can have finished");
-    if (rst_n && hold_ready_low && atom_ready === 1'b1) fail("atom_ready high before a configuration was applied");
-    if (rst_n && atom_ready === 1'b1 && cycle - core_release_cycle < 128)
+    if (core_running() && hold_ready_low && atom_ready === 1'b1) fail("atom_ready high before a configuration was applied");
+    if (core_running() && atom_ready === 1'b1 && cycle - core_release_cycle < 128)
       fail("atom_ready high before the count memory can have been cleared");
 
-    if (rst_n && atom_valid && atom_ready === 1'b1) begin
+    if (core_running() && atom_valid && atom_ready === 1'b1) begin
       if (atom_queue.size() == 0) fail("bench: record accepted from an empty queue");
       beat = atom_queue.pop_front();
       if (beat.data !== atom_data || beat.last !== atom_last || beat.scatter !== atom_scatter)
         fail("bench: driven record differs from the queue");
       atom_fired = 1;
       last_progress = cycle;
+      if (deferred_apply) begin
+        if (frames_checked < deferred_frames)
+          fail($sformatf("a record was accepted with a set pending, when %0d of the %0d frames before it had ended",
+                         frames_checked, deferred_frames));
+        void'(model.apply(deferred_set));
+        deferred_apply = 0;
+        deferred_cycle = cycle;
+      end
       if (pass_count == 0) pass_first_cycle = cycle;
       pass_count++;
       was_counting = !model.expect_scatter;
@@ -214,6 +276,9 @@ module posadas_clb_tb;
       if (beat.last) begin
         ready_low_next = 1;
         if (was_counting && model.expect_scatter) scan_end_cycle = cycle + 64;
+        if (gapless_passes && cycle - pass_first_cycle + 1 != pass_count)
+          fail($sformatf("a pass of %0d records took %0d cycles with atom_valid held high and no stream running",
+                         pass_count, cycle - pass_first_cycle + 1));
         records_total += pass_count;
         if (beat.scatter) begin
           scatter_span_total += cycle - pass_first_cycle + 1;
@@ -312,7 +377,7 @@ module posadas_clb_tb;
   always @(posedge clk) begin
     logic [21:0] lane;
     // held while stalled
-    if (pair_stalled && rst_n) begin
+    if (pair_stalled && core_running()) begin
       if (pair_valid !== 1'b1) fail("pair_valid fell while pair_ready was low");
       if (pair_mask !== stalled_mask || pair_last !== stalled_last)
         fail("pair_mask or pair_last changed while pair_ready was low");
@@ -320,12 +385,12 @@ module posadas_clb_tb;
         if (stalled_mask[k] && pair_data[22*k +: 22] !== stalled_data[22*k +: 22])
           fail("pair_data changed while pair_ready was low");
     end
-    pair_stalled = rst_n && pair_valid === 1'b1 && !pair_ready;
+    pair_stalled = core_running() && pair_valid === 1'b1 && !pair_ready;
     stalled_data = pair_data;
     stalled_mask = pair_mask;
     stalled_last = pair_last;
 
-    if (rst_n && pair_valid === 1'b1 && pair_ready) begin
+    if (core_running() && pair_valid === 1'b1 && pair_ready) begin
       if (expected.size() == 0) fail("pair beat with no frame in flight");
       last_progress = cycle;
       for (int k = 0; k < 2; k++)
@@ -337,6 +402,32 @@ module posadas_clb_tb;
       if (^pair_mask) single_beats++;
       if (pair_last) finish_frame();
     end
+  end
+
+  // ------------------------------------------------------------------
+  // output timing
+
+  // A handshake output or ring_out may change only in the time step of a rising edge of its
+  // clock, in reset as in operation. Changes before the first edge are the start-up's own.
+  realtime clk_rise = -1.0;
+  realtime ring_clk_rise = -1.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge ring_clk) ring_clk_rise = $realtime;
+
+  always @(atom_ready) begin
+    if (clk_rise >= 0.0 && $realtime != clk_rise)
+      fail($sformatf("atom_ready changed to %b between clk edges (last edge at %0t)", atom_ready, clk_rise));
+  end
+
+  always @(pair_valid) begin
+    if (clk_rise >= 0.0 && $realtime != clk_rise)
+      fail($sformatf("pair_valid changed to %b between clk edges (last edge at %0t)", pair_valid, clk_rise));
+  end
+
+  always @(ring_out) begin
+    if (ring_clk_rise >= 0.0 && $realtime != ring_clk_rise)
+      fail($sformatf("ring_out changed to %h between ring_clk edges (last edge at %0t)", ring_out, ring_clk_rise));
   end
 
   // ------------------------------------------------------------------
@@ -363,8 +454,8 @@ module posadas_clb_tb;
   // ------------------------------------------------------------------
   // core reset
 
-  always @(negedge rst_n) begin
-    core_reset_acted = 1;
+  // At the edge where the core takes its reset values.
+  function automatic void abandon_frames();
     hold_ready_low = 1;
     pair_stalled = 0;
     if (model != null) model.core_reset();
@@ -374,17 +465,41 @@ module posadas_clb_tb;
     got_beats = 0;
     frames_ended = 0;
     pass_count = 0;
-  end
+  endfunction
 
-  always @(posedge rst_n) core_release_cycle = cycle;
-
-  task automatic core_reset_pulse(int cycles);
-    @(posedge clk);
-    #(period_ns * (0.1 + 0.8 * real'(timing_below(100)) / 100.0));
+  // With before_ns set, rst_n falls and rises that long before a clk edge, inside its setup
+  // window, and falls only in a cycle where atom_ready and pair_valid are both high. Returns
+  // once the core runs again.
+  task automatic core_reset_pulse(int cycles, real before_ns = -1.0);
+    int releases;
+    longint start;
+    releases = core_releases;
+    if (before_ns >= 0.0) begin
+      start = cycle;
+      do begin
+        @(negedge clk);
+        if (cycle - start > 20000) fail("bench: atom_ready and pair_valid were never high together");
+      end while (!(atom_ready === 1'b1 && pair_valid === 1'b1));
+      #(period_ns / 2.0 - before_ns);
+    end else begin
+      @(posedge clk);
+      #(period_ns * (0.1 + 0.8 * real'(timing_below(100)) / 100.0));
+    end
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
-    #(period_ns * 0.3);
+    if (before_ns >= 0.0) #(period_ns - before_ns);
+    else #(period_ns * 0.3);
     rst_n = 1'b1;
+    wait (core_releases > releases);
+  endtask
+
+  // A sender that starts again from a frame boundary forgets what it had queued. This runs
+  // while atom_ready is still held low for the clearing of the count memory.
+  task automatic restart_sender();
+    @(negedge clk);
+    if (atom_ready !== 1'b0) fail("bench: the sender restarted while atom_ready was high");
+    atom_queue.delete();
+    atom_valid = 1'b0;
   endtask
 
   // ------------------------------------------------------------------
@@ -397,8 +512,32 @@ module posadas_clb_tb;
   int ring_completed = 0;
   logic [47:0] ring_result[int];
   bit ring_lost[int];
-  int ring_reset_age = 0;
-  int ring_grace = 0;
+
+  // The ring reset as the node takes it, on the same three flops as the core's. An edge is
+  // 0 before the first ring reset has settled, 1 in reset and 2 in operation.
+  bit ring_meta = 0;
+  bit ring_settle = 0;
+  bit ring_sync = 0;
+  bit ring_armed = 0;
+  int ring_known = 0;
+  int ring_edge = 0;
+  bit ring_edge_first = 0;
+  int ring_first_access = 0;
+
+  always @(negedge ring_rst_n) ring_armed = 1;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) ring_meta <= 1'b0;
+    else ring_meta <= 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_first = ring_edge == 1 && ring_known >= 2 && ring_sync;
+    ring_edge = (ring_known < 2) ? 0 : ring_sync ? 2 : 1;
+    ring_settle <= ring_meta;
+    ring_sync <= ring_settle;
+    if (ring_armed && ring_known < 2) ring_known <= ring_known + 1;
+  end
 
   function automatic logic [47:0] ring_forward(logic [47:0] flit);
     logic [47:0] out;
@@ -429,22 +568,17 @@ module posadas_clb_tb;
     ring_flight_ticket = -1;
   endfunction
 
+  // The flit returned at a falling edge was taken at the rising edge before it.
   always @(negedge ring_clk) begin
     ring_request_t request;
-    // returned flit
-    if (!ring_rst_n) begin
-      ring_reset_age++;
-      ring_grace = 4;
-      if (ring_reset_age >= 2 && ring_out !== '0) fail($sformatf("ring_out %h during ring reset", ring_out));
+    if (ring_edge == 0) begin
       ring_complete(1);
-    end else if (ring_grace > 0) begin
-      ring_grace--;
-      ring_reset_age = 0;
-      if (ring_out === '0 && ring_flight !== '0) ring_complete(1);
-      else if (ring_matches(ring_flight, ring_out)) ring_complete(0);
-      else fail($sformatf("ring returned %h for %h just after ring reset", ring_out, ring_flight));
+    end else if (ring_edge == 1) begin
+      if (ring_out !== '0) fail($sformatf("ring_out %h at an edge where the ring node is in reset", ring_out));
+      ring_complete(1);
     end else begin
       if (!ring_matches(ring_flight, ring_out)) fail($sformatf("ring returned %h for %h", ring_out, ring_flight));
+      if (ring_edge_first && ring_flight_ticket >= 0) ring_first_access++;
       ring_complete(0);
     end
 
@@ -509,20 +643,42 @@ module posadas_clb_tb;
     repeat (count) @(negedge ring_clk);
   endtask
 
-  task automatic ring_reset_pulse(int cycles);
+  // With before_ns set, ring_rst_n falls and rises that long before a ring_clk edge. Reads of ID
+  // follow the release back to back, so that one is taken at the first edge after the ring
+  // reset ends, where it must be executed.
+  task automatic ring_reset_pulse(int cycles, real before_ns = -1.0);
+    int first_access;
+    int tickets[$];
+    logic [47:0] back;
+    bit lost;
     @(posedge ring_clk);
-    #(1.0 + real'(timing_below(80)) / 10.0);
+    if (before_ns >= 0.0) #(10.0 - before_ns);
+    else #(1.0 + real'(timing_below(80)) / 10.0);
     ring_rst_n = 1'b0;
     repeat (cycles) @(posedge ring_clk);
-    #2.5;
+    if (before_ns >= 0.0) #(10.0 - before_ns);
+    else #2.5;
     ring_rst_n = 1'b1;
-    shadow = '{0, 0, 0, 0};
+    shadow = '{0, 0, 0, 0, 0};
+
+    first_access = ring_first_access;
+    repeat (6) tickets.push_back(ring_post(ring_flit(0, 0, REG_ID, '0)));
+    foreach (tickets[i]) begin
+      ring_wait(tickets[i], back, lost);
+      if (!lost && back[31:8] !== 24'hC1B001) fail($sformatf("ID read after the ring reset returned %h", back[31:0]));
+    end
+    if (ring_first_access == first_access) fail("bench: no flit was taken at the first edge after the ring reset");
   endtask
 
   // ------------------------------------------------------------------
   // configuration and status
 
   function automatic logic [31:0] grid_word(grid_config_t cfg);
+    return {7'h00, cfg.frame_start, cfg.n_z[7:0], cfg.n_y[7:0], cfg.n_x[7:0]};
+  endfunction
+
+  // ACTIVE_GRID leaves out frame start.
+  function automatic logic [31:0] active_grid_word(grid_config_t cfg);
     return {8'h00, cfg.n_z[7:0], cfg.n_y[7:0], cfg.n_x[7:0]};
   endfunction
 
@@ -607,7 +763,7 @@ module posadas_clb_tb;
                      where, value, model.configured, model.last_refused));
     if (model.configured) begin
       ring_read(REG_ACTIVE_GRID, value);
-      if (value !== grid_word(model.active)) fail($sformatf("%s: ACTIVE_GRID reads %h", where, value));
+      if (value !== active_grid_word(model.active)) fail($sformatf("%s: ACTIVE_GRID reads %h", where, value));
       ring_read(REG_ACTIVE_THRESHOLD, value);
       if (value !== model.active.threshold) fail($sformatf("%s: ACTIVE_THRESHOLD reads %h", where, value));
     end
@@ -830,6 +986,7 @@ module posadas_clb_tb;
   // Resets both domains and reads the unit count from the ID register.
   task automatic power_up();
     logic [31:0] value;
+    shadow = '{0, 0, 0, 0, 0};
     #0.2;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1192,7 +1349,7 @@ module posadas_clb_tb;
     ring_read(REG_ACTIVE_GRID, value);
     if (expected.size() != 0) begin
       if (status[2] !== 1'b1) fail("STATUS shows no pending set while a frame is still out");
-      if (value !== grid_word(first)) fail("the set was applied before the frame drained");
+      if (value !== active_grid_word(first)) fail("the set was applied before the frame drained");
     end else begin
       $display("note: the long frame drained before the pending set could be seen");
     end
@@ -1364,6 +1521,7 @@ module posadas_clb_tb;
     grid_config_t other;
     record_q records;
     record_q filler;
+    int made;
     cfg = make_config(5, 5, 3, 0);
     cfg.threshold = typical_threshold(cfg);
     start_up(cfg);
@@ -1437,6 +1595,24 @@ module posadas_clb_tb;
       wait_idle();
       check_status($sformatf("reset in the apply handshake %0d", k));
     end
+
+    // 10 ps ahead of an edge, in a scatter pass while the frame before streams its pairs. The
+    // sender keeps the rest of the pass queued, so a record and pair_ready are offered in the
+    // first cycle after the reset ends.
+    made = model.frames;
+    full_frame(other, 8, records);
+    send_same(records);
+    uniform_frame(other, 200, records);
+    send_same(records);
+    while (!(model.frames == made + 1 && model.expect_scatter && model.pass_length >= 60)) @(posedge clk);
+    if (expected.size() == 0 || got_beats == 0) fail("bench: the first frame was not streaming when the reset came");
+    core_reset_pulse(3, 0.010);
+    if (!release_offered) fail("bench: no record or no pair_ready was offered as the core left reset");
+    apply_shadow_after_reset();
+    uniform_frame(other, 120, records);
+    send_same(records);
+    wait_idle();
+    check_status("reset 10 ps ahead of an edge");
   endtask
 
   // After a core reset: the drop-through pass may still be queued, so this does not
@@ -1456,6 +1632,8 @@ module posadas_clb_tb;
     logic [47:0] back;
     bit lost;
     int ticket;
+    int tickets[$];
+    int checked;
 
     cfg = make_config(5, 4, 3, 0);
     cfg.threshold = typical_threshold(cfg);
@@ -1498,7 +1676,7 @@ module posadas_clb_tb;
       repeat (2 + k % 2) @(posedge ring_clk);
       #2.5;
       ring_rst_n = 1'b1;
-      shadow = '{0, 0, 0, 0};
+      shadow = '{0, 0, 0, 0, 0};
       ring_wait(ticket, back, lost);
       ring_cycles(20);
       for (int poll = 0; poll < 50; poll++) begin
@@ -1508,10 +1686,10 @@ module posadas_clb_tb;
       if (value[2] !== 1'b0) fail("a set stays pending after the ring reset");
       ring_read(REG_ACTIVE_GRID, active_grid);
       ring_read(REG_ACTIVE_THRESHOLD, active_threshold);
-      if (active_grid === grid_word(other) && active_threshold === other.threshold) begin
+      if (active_grid === active_grid_word(other) && active_threshold === other.threshold) begin
         void'(model.apply(other));
         $display("ring reset %0d ring cycles after the apply: the new set was applied", k);
-      end else if (active_grid === grid_word(model.active) && active_threshold === model.active.threshold) begin
+      end else if (active_grid === active_grid_word(model.active) && active_threshold === model.active.threshold) begin
         $display("ring reset %0d ring cycles after the apply: the set was withdrawn", k);
       end else begin
         fail($sformatf("the active set (%h, %h) is neither the old nor the new one", active_grid, active_threshold));
@@ -1542,6 +1720,29 @@ module posadas_clb_tb;
     send_same(records);
     wait_idle();
     check_status("ring reset inside a core reset");
+
+    // 10 ps ahead of a ring_clk edge, with flits in flight and the core streaming. The first
+    // read is taken at the edge before the reset, so ring_out is not 0 when it comes.
+    checked = frames_checked;
+    for (int f = 0; f < 2; f++) begin
+      uniform_frame(model.active, 150, records);
+      send_same(records);
+    end
+    while (frames_checked == checked && got_beats < 4) @(negedge clk);
+    tickets.delete();
+    repeat (4) tickets.push_back(ring_post(ring_flit(0, 0, REG_ID, '0)));
+    do begin
+      @(negedge ring_clk);
+      #0.5;
+    end while (ring_flight_ticket != tickets[0]);
+    ring_reset_pulse(3, 0.010);
+    foreach (tickets[i]) begin
+      ring_wait(tickets[i], back, lost);
+      if (!lost && back[31:8] !== 24'hC1B001) fail("ID read around the ring reset returned other data");
+    end
+    write_shadow(model.active);
+    wait_idle();
+    check_status("ring reset 10 ps ahead of an edge");
   endtask
 
   task automatic run_ring();
@@ -1569,7 +1770,7 @@ module posadas_clb_tb;
       data[15:0] = 16'(draw(1 << 16));
       ring_write(REG_GRID, data);
       ring_read(REG_GRID, value);
-      if (value !== {8'h00, data[23:0]}) fail($sformatf("GRID reads %h after writing %h", value, data));
+      if (value !== {7'h00, data[24:0]}) fail($sformatf("GRID reads %h after writing %h", value, data));
       ring_write(REG_THRESHOLD, data);
       ring_read(REG_THRESHOLD, value);
       if (value !== {12'h000, data[19:0]}) fail($sformatf("THRESHOLD reads %h after writing %h", value, data));
@@ -1639,11 +1840,273 @@ module posadas_clb_tb;
     check_status("ring");
   endtask
 
+  // Records in the given cells of count-memory word 'word', back to back.
+  function automatic void word_cells(grid_config_t cfg, int word, int fields[$], ref record_q records);
+    foreach (fields[i]) records.push_back(atom_in_cell(cfg, 4 * word + fields[i], random_index()));
+  endfunction
+
+  // A 4 x 4 x 4 grid puts each x row in one count-memory word, so neighbouring cells of a
+  // row share a word. Every frame drains before the next, so no stream takes a bank from
+  // the scatter and both passes run one record a cycle.
+  task automatic run_neighbours();
+    grid_config_t cfg;
+    record_q runs;
+    record_q shuffled;
+    record_q reversed;
+    int words[4] = '{1, 6, 9, 2};
+
+    cfg = make_config(4, 4, 4, 0);
+    cfg.threshold = typical_threshold(cfg) * 3;
+    start_up(cfg);
+    atom_gap_percent = 0;
+    pair_ready_percent = 100;
+    wait_idle();
+    gapless_passes = 1;
+
+    runs.delete();
+    foreach (words[k]) begin
+      word_cells(cfg, words[k], '{0, 1}, runs);
+      word_cells(cfg, words[k], '{0, 1, 2, 3}, runs);
+      word_cells(cfg, words[k], '{0, 1, 0, 1}, runs);
+      word_cells(cfg, words[k], '{1, 0, 2, 3, 0}, runs);
+      word_cells(cfg, words[k], '{3, 2, 1, 0}, runs);
+      word_cells(cfg, words[k], '{2, 2, 3, 3, 2}, runs);
+      word_cells(cfg, words[k], '{1, 2, 1, 2, 1}, runs);
+      word_cells(cfg, words[k], '{3, 4, 5, 4}, runs);
+      word_cells(cfg, words[k], '{0, 4, 1, 5, 0}, runs);
+    end
+    shuffled = runs;
+    shuffle_records(shuffled);
+    reversed.delete();
+    foreach (runs[i]) reversed.push_front(runs[i]);
+
+    // in both passes, in the count pass alone, in the scatter pass alone, then backwards
+    send_frame(runs, runs);
+    wait_idle();
+    send_frame(runs, shuffled);
+    wait_idle();
+    send_frame(shuffled, runs);
+    wait_idle();
+    send_frame(reversed, reversed);
+    wait_idle();
+    gapless_passes = 0;
+    check_status("neighbours");
+  endtask
+
+  // Waits until 'count' frames in all have ended with their pair_last.
+  task automatic wait_frames(int count, string what);
+    longint start;
+    start = cycle;
+    while (frames_checked < count) begin
+      @(posedge clk);
+      if (cycle - start > 20000) fail($sformatf("%s: no pair_last within 20,000 cycles", what));
+    end
+  endtask
+
+  task automatic run_frame_start();
+    grid_config_t cfg;
+    grid_config_t plain;
+    grid_config_t refused;
+    record_q records;
+    logic [31:0] value;
+    int first;
+
+    cfg = make_config(5, 5, 3, 0);
+    cfg.threshold = typical_threshold(cfg);
+    cfg.frame_start = 1;
+    plain = cfg;
+    plain.frame_start = 0;
+    refused = make_config(2, 5, 4, 100);
+    atom_gap_percent = 0;
+    pair_ready_percent = 100;
+
+    // Frame 0 straight after power-up, sent whole with no pass to flush.
+    power_up();
+    configure(cfg);
+    first = frames_checked;
+    uniform_frame(cfg, 200, records);
+    send_same(records);
+    wait_frames(first + 1, "frame 0 after power-up with frame start");
+    wait_idle();
+    if (model.drops != 0) fail("bench: the model dropped records with frame start");
+    check_status("frame 0 after power-up");
+    ring_read(REG_GRID, value);
+    if (value !== grid_word(cfg)) fail($sformatf("GRID reads %h after writing %h", value, grid_word(cfg)));
+
+    // A core reset between frames, then two frames back to back.
+    uniform_frame(cfg, 120, records);
+    send_same(records);
+    wait_idle();
+    core_reset_pulse(3);
+    configure(cfg);
+    first = frames_checked;
+    uniform_frame(cfg, 150, records);
+    send_same(records);
+    uniform_frame(cfg, 100, records);
+    send_same(records);
+    wait_frames(first + 2, "the first frames after a core reset with frame start");
+    wait_idle();
+    check_status("frame start after a core reset");
+
+    // A core reset in a scatter pass. The sender starts again from a frame boundary.
+    uniform_frame(cfg, 400, records);
+    send_same(records);
+    while (!(model.expect_scatter && model.pass_length >= 150)) @(posedge clk);
+    core_reset_pulse(2);
+    restart_sender();
+    configure(cfg);
+    first = frames_checked;
+    uniform_frame(cfg, 130, records);
+    send_same(records);
+    wait_frames(first + 1, "a restarted frame with frame start");
+    wait_idle();
+    check_status("frame start after a reset in a scatter pass");
+
+    // Frame start clear: the sender that starts afresh loses its first frame.
+    core_reset_pulse(3);
+    configure(plain);
+    uniform_frame(plain, 90, records);
+    send_same(records);
+    uniform_frame(plain, 110, records);
+    send_same(records);
+    wait_idle();
+    if (model.drops != 180) fail($sformatf("bench: the model dropped %0d records, not 180", model.drops));
+    check_status("frame start clear");
+
+    // Frame start in a later set changes nothing.
+    core_reset_pulse(3);
+    configure(plain);
+    configure(cfg);
+    uniform_frame(cfg, 70, records);
+    send_same(records);
+    uniform_frame(cfg, 80, records);
+    send_same(records);
+    wait_idle();
+    if (model.drops != 140) fail($sformatf("bench: the model dropped %0d records, not 140", model.drops));
+    check_status("frame start in the second set");
+
+    // A refused set is not applied, so the first valid set still decides, either way.
+    core_reset_pulse(3);
+    refused.frame_start = 0;
+    configure(refused);
+    if (model.configured) fail("bench: the model took the refused set");
+    configure(cfg);
+    first = frames_checked;
+    uniform_frame(cfg, 60, records);
+    send_same(records);
+    wait_frames(first + 1, "frame start after a refused set");
+    wait_idle();
+    check_status("frame start after a refused set");
+
+    core_reset_pulse(3);
+    refused.frame_start = 1;
+    configure(refused);
+    configure(plain);
+    uniform_frame(plain, 50, records);
+    send_same(records);
+    uniform_frame(plain, 40, records);
+    send_same(records);
+    wait_idle();
+    if (model.drops != 100) fail($sformatf("bench: the model dropped %0d records, not 100", model.drops));
+    check_status("frame start clear after a refused set with it");
+  endtask
+
+  // The set waits for the drain, which needs the pair_last beat of frame f+1. The stream goes
+  // idle at the edge after that beat and the set is taken at the next one, and the count pass
+  // opens and raises atom_ready at the two edges after that. The first record of f+2 is
+  // therefore accepted five cycles after the beat, and we allow eight.
+  localparam int PENDING_OPEN_LIMIT = 8;
+
+  // Frames f to f+3 are queued back to back. An apply is requested while f streams and f+1 has
+  // been scattered, so f and f+1 keep the old set and f+2 and f+3 use the new one.
+  task automatic run_pending();
+    grid_config_t old_set;
+    grid_config_t new_set;
+    record_q records;
+    int first;
+    int made;
+    longint drain_cycle;
+    longint open_cycle;
+    longint read_cycle[$];
+    bit read_pending[$];
+    bit polling;
+    bit seen;
+    logic [31:0] value;
+
+    old_set = make_config(5, 4, 4, 0);
+    old_set.threshold = typical_threshold(old_set);
+    new_set = make_config(4, 5, 4, 0);
+    new_set.threshold = typical_threshold(new_set) * 2;
+    start_up(old_set);
+    atom_gap_percent = 0;
+    pair_ready_percent = 100;
+    write_shadow(new_set);
+    wait_idle();
+
+    first = frames_checked;
+    made = model.frames;
+    full_frame(old_set, match_units, records);
+    while (records.size() > MAX_RECORDS) void'(records.pop_back());
+    send_same(records);
+    uniform_frame(old_set, 60, records);
+    send_same(records);
+    uniform_frame(new_set, 150, records);
+    send_same(records);
+    uniform_frame(new_set, 120, records);
+    send_same(records);
+
+    while (model.frames < made + 2) @(posedge clk);
+    if (frames_checked != first) fail("bench: frame f ended before f+1 was scattered");
+    deferred_set = new_set;
+    deferred_frames = first + 2;
+    deferred_apply = 1;
+    deferred_cycle = -1;
+    ring_write(REG_APPLY, 32'h1);
+
+    // STATUS while the set waits and after it is applied
+    polling = 1;
+    fork
+      while (polling) begin
+        ring_read(REG_STATUS, value);
+        read_cycle.push_back(cycle);
+        read_pending.push_back(value[2]);
+      end
+      begin
+        while (deferred_apply) @(posedge clk);
+        ring_cycles(24);
+        polling = 0;
+      end
+    join
+    wait_idle();
+
+    drain_cycle = pair_last_cycle[first + 1];
+    open_cycle = deferred_cycle;
+    $display("pending set: f+1 ended at cycle %0d, first record of f+2 at cycle %0d", drain_cycle, open_cycle);
+    if (open_cycle - drain_cycle > PENDING_OPEN_LIMIT)
+      fail($sformatf("frame f+2 was taken %0d cycles after f+1 ended, over %0d", open_cycle - drain_cycle, PENDING_OPEN_LIMIT));
+
+    // A read shows the status of a snapshot at most 16 ring_clk cycles old when it is executed,
+    // one ring_clk cycle before it returns.
+    seen = 0;
+    foreach (read_cycle[i]) begin
+      if (read_cycle[i] < drain_cycle && read_pending[i]) seen = 1;
+      if (seen && read_cycle[i] < drain_cycle && !read_pending[i])
+        fail($sformatf("STATUS showed no pending set at cycle %0d, before f+1 ended", read_cycle[i]));
+      if (read_cycle[i] > open_cycle + longint'(170.0 / period_ns) && read_pending[i])
+        fail($sformatf("STATUS still showed the set pending at cycle %0d, after f+2 was taken at %0d", read_cycle[i], open_cycle));
+    end
+    if (!seen) fail("STATUS never showed the set pending while f and f+1 ran");
+    check_status("pending set");
+  endtask
+
   // ------------------------------------------------------------------
   // main
 
+  // A run may hold several tests, such as +test=bypass,neighbours. Each starts from power-up.
   initial begin
     string test;
+    string tests[$];
+    string name;
     int seed;
     if (!$value$plusargs("test=%s", test)) test = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1657,21 +2120,41 @@ module posadas_clb_tb;
     model = new(8);
     $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
-    case (test)
-      "workload": run_workload();
-      "random": run_random();
-      "bypass": run_bypass();
-      "backpressure": run_backpressure();
-      "config": run_config();
-      "sizes": run_sizes();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "ring": run_ring();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    name = "";
+    for (int i = 0; i < test.len(); i++) begin
+      if (test[i] == ",") begin
+        tests.push_back(name);
+        name = "";
+      end else begin
+        name = {name, test.substr(i, i)};
+      end
+    end
+    tests.push_back(name);
 
-    wait_idle();
-    if (atom_queue.size() != 0 || expected.size() != 0) fail("traffic left over at the end");
+    foreach (tests[i]) begin
+      atom_gap_percent = 0;
+      pair_ready_percent = 100;
+      pair_burst_percent = 0;
+      pair_burst_length = 0;
+      gapless_passes = 0;
+      case (tests[i])
+        "workload": run_workload();
+        "random": run_random();
+        "bypass": run_bypass();
+        "backpressure": run_backpressure();
+        "config": run_config();
+        "sizes": run_sizes();
+        "core_reset": run_core_reset();
+        "ring_reset": run_ring_reset();
+        "ring": run_ring();
+        "neighbours": run_neighbours();
+        "frame_start": run_frame_start();
+        "pending": run_pending();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      wait_idle();
+      if (atom_queue.size() != 0 || expected.size() != 0) fail($sformatf("traffic left over at the end of %s", tests[i]));
+    end
     $display("%0d frames checked, %0d pairs, %0d pair tests, %0d cycles", frames_checked, pairs_total, tests_total, cycle);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");

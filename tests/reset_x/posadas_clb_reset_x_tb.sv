@@ -154,6 +154,9 @@ module posadas_clb_reset_x_tb;
     #17.3;
     rst_n = 1'b1;
 
+    // Flits reach the node from the fourth ring_clk edge after ring_rst_n rises.
+    repeat (4) @(posedge ring_clk);
+
     // a frame after start-up; the first pass after a reset is dropped
     configure();
     send('0, 1'b1, 1'b0);
