@@ -28,7 +28,7 @@ $(PNR)/$(1).odb $(PNR)/$(1).def &: $(PNR)/$(1).sha
 	@mkdir -p $(PNR)
 	$(PNR_RUN) flow/$(1).tcl > $(PNR)/$(1).log 2>&1 || { tail -40 $(PNR)/$(1).log; exit 1; }
 endef
-$(foreach stage,floorplan place cts route eco final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route eco fix final,$(eval $(call layout_stage,$(stage))))
 
 # For CI the place stage stops once global placement is done and the chains are stitched.
 $(PNR)/3_gpl.odb $(PNR)/3_gpl.def &: $(PNR)/gpl.sha
