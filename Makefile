@@ -17,7 +17,7 @@ THREADS ?= 8
 LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco final views picture equiv bench function early ci-flow check-layout \
+.PHONY: synth floorplan place cts route eco fix final views picture equiv bench function early ci-flow check-layout \
 	check-targets signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -26,6 +26,7 @@ place: $(PNR)/place.odb
 cts: $(PNR)/cts.odb
 route: $(PNR)/route.odb
 eco: $(PNR)/eco.odb
+fix: $(PNR)/fix.odb
 final: $(PNR)/final.odb
 views: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds
 picture: runs/layout.png
@@ -69,9 +70,15 @@ eco_inputs = $(PNR)/route.odb flow/eco.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 eco_command = eco $(THREADS)
 $(PNR)/eco.sha: $(PNR)/route.odb
 
-final_inputs = $(PNR)/eco.odb flow/final.tcl flow/merge_gds.py $(STAGE_SETTINGS) $(SDC_FILES)
+# Cells at the router's last markers move by a few sites, and their nets are
+# routed again.
+fix_inputs = $(PNR)/eco.odb flow/fix.tcl $(STAGE_SETTINGS) $(SDC_FILES)
+fix_command = fix $(THREADS)
+$(PNR)/fix.sha: $(PNR)/eco.odb
+
+final_inputs = $(PNR)/fix.odb flow/final.tcl flow/merge_gds.py $(STAGE_SETTINGS) $(SDC_FILES)
 final_command = final $(THREADS)
-$(PNR)/final.sha: $(PNR)/eco.odb
+$(PNR)/final.sha: $(PNR)/fix.odb
 
 include tools/flow.mk
 

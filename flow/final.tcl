@@ -1,7 +1,7 @@
 # Fill, final views and GDS
 
 source [file join [file dirname [info script]] settings.tcl]
-load_stage eco {SS FF}
+load_stage fix {SS FF}
 
 # Fill
 filler_placement $fill_cells

@@ -1,0 +1,121 @@
+# Cells spread around the router's last markers, on the repaired database
+
+source [file join [file dirname [info script]] settings.tcl]
+load_stage eco {SS FF}
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+proc read_markers {report} {
+  set markers {}
+  set nets {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      set nets [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    } elseif {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} \
+                 $line -> x0 y0 x1 y1]} {
+      lappend markers [list $x0 $y0 $x1 $y1 $nets]
+    }
+  }
+  close $file
+  return $markers
+}
+
+# Markers left by the last detailed route
+# The ECO stage routes only when it repairs something, so its log says which
+# report belongs to the wires in its database.
+set log [open $results/eco.log]
+set eco_text [read $log]
+close $log
+if {[string match "*eco: nothing to repair*" $eco_text]} {
+  set report $results/route_drc.rpt
+} else {
+  set report $results/eco_drc.rpt
+}
+set markers [read_markers $report]
+puts "fix: [llength $markers] markers in [file tail $report]"
+
+# Cells named here are treated as markers of their own, for markers that
+# only the sign-off deck shows.
+set spread_cells {}
+foreach name $spread_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "fix: no cell $name" }
+  set box [$inst getBBox]
+  lappend markers [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] {}]
+}
+
+# Spread and route again
+# The router's last markers sit where hold buffers have packed the cells
+# around a group of flops to 80 or 90%, and their pins then need more tracks
+# than the window has. Every cell near a marker gets padding on each side
+# and is legalized again, with the rest of the block locked, so the group
+# opens into the space around it. Markers that are left after routing get a
+# wider reach and more padding in the next pass.
+set route_args [list -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+set passes {{1.5 1} {2.5 2} {3.5 2}}
+foreach pass $passes {
+  if {[llength $markers] == 0} { break }
+  lassign $pass reach padding
+
+  set spread [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [is_block $inst]} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach marker $markers {
+      lassign $marker x0 y0 x1 y1
+      if {$x > [micron [expr {$x0 - $reach}]] && $x < [micron [expr {$x1 + $reach}]] &&
+          $y > [micron [expr {$y0 - $reach}]] && $y < [micron [expr {$y1 + $reach}]]} {
+        dict set spread [$inst getName] [list $inst [$box xMin] [$box yMin]]
+        break
+      }
+    }
+  }
+
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $spread [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set padded [lmap {name entry} $spread {lindex $entry 0}]
+  set_placement_padding -instances $padded -left $padding -right $padding
+  detailed_placement
+  set_placement_padding -instances $padded -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set moves 0
+  set moved_nets [dict create]
+  dict for {name entry} $spread {
+    lassign $entry inst x y
+    set box [$inst getBBox]
+    if {[$box xMin] == $x && [$box yMin] == $y} { continue }
+    incr moves
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set moved_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $moved_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $results/fix_congestion.rpt
+  puts "fix: [llength $markers] markers, [dict size $spread] cells within $reach um,\
+    $moves moved with $padding sites of padding, [dict size $moved_nets] nets to route again"
+
+  route_in_detail $results/fix_drc.rpt {*}$route_args
+  set markers [read_markers $results/fix_drc.rpt]
+}
+puts "fix: [llength $markers] markers left"
+save_stage fix
