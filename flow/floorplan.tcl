@@ -39,11 +39,15 @@ if {[llength $banks] != 8 || [llength $count_rams] != 1} {
 }
 
 # The die, which is the block's outline, keeps the aspect ratio, and the
-# core inside it gets the area.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {(sqrt(1.44 * $core_margin ** 2 + 4 * $aspect_ratio * $core_area) - 1.2 * $core_margin) / (2 * $aspect_ratio)}]
-set die_width [snap [expr {$aspect_ratio * ($core_height + 2 * $core_margin)}] [expr {4 * $site_width}]]
-set die_height [snap [expr {$die_width / $aspect_ratio}] [expr {2 * $row_height}]]
+# core inside it gets the area. Once the outline is frozen it stays.
+if {[llength $frozen_die] == 2} {
+  lassign $frozen_die die_width die_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set core_height [expr {(sqrt(1.44 * $core_margin ** 2 + 4 * $aspect_ratio * $core_area) - 1.2 * $core_margin) / (2 * $aspect_ratio)}]
+  set die_width [snap [expr {$aspect_ratio * ($core_height + 2 * $core_margin)}] [expr {4 * $site_width}]]
+  set die_height [snap [expr {$die_width / $aspect_ratio}] [expr {2 * $row_height}]]
+}
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_x0 $core_margin

@@ -32,6 +32,9 @@ set target_utilization 0.46
 set aspect_ratio 1.6
 set site asap7sc7p5t
 set core_margin 2.16
+# The outline was fixed at RTL freeze (51,030 logic cells at 46%), and later
+# changes to the RTL keep it.
+set frozen_die {230.904 144.180}
 set row_height 0.27
 set site_width 0.054
 
