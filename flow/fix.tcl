@@ -118,4 +118,68 @@ foreach pass $passes {
   set markers [read_markers $results/fix_drc.rpt]
 }
 puts "fix: [llength $markers] markers left"
+
+# Slew on the scan_en tree
+# Both modes hold scan_en constant, so the repairs before this one pass over
+# its tree, and spreading can leave one of its nets too long. Sign-off checks
+# its slew, so the tree is repaired here on extracted wires with the case
+# analysis off.
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$iterm getAvgXY]
+  }]]
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/fix_in.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results/fix_in.spef
+}
+unset_case_analysis [get_ports scan_en]
+set slew_count [sta::max_slew_violation_count]
+puts "fix: $slew_count slew violations with scan_en free"
+if {$slew_count > 0} {
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [[$inst getMaster] getName]
+  }
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set before [$net getName] [net_pins $net]
+  }
+
+  global_route -start_incremental
+  repair_design
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name] &&
+        [dict get $before_cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr touched
+    }
+  }
+  global_route -end_incremental -congestion_report_file $results/fix_congestion.rpt
+  puts "fix: $touched nets to route again after the slew repair"
+  route_in_detail $results/fix_drc.rpt {*}$route_args
+  puts "fix: [llength [read_markers $results/fix_drc.rpt]] markers left after the slew repair"
+}
+read_sdc $sdc_func
 save_stage fix
