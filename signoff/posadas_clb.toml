@@ -61,13 +61,15 @@ reason = "request and acknowledge of the apply and snapshot handshakes, each a l
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core.meta", "u_rst_core.settle", "u_rst_core.rst_n_sync"]
+to = ["u_rst_core.meta"]
+stages = 3
 reason = "the core reset clears only the first flop of a three-flop synchronizer on clk, so the synchronized reset changes only at clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_rst_ring.meta", "u_rst_ring.settle", "u_rst_ring.rst_n_sync", "u_rst_ring_core.meta", "u_rst_ring_core.settle", "u_rst_ring_core.rst_n_sync"]
+to = ["u_rst_ring.meta", "u_rst_ring_core.meta"]
+stages = 3
 reason = "the ring reset clears only the first flop of three-flop synchronizers, one on ring_clk and one on clk for the core half of the snapshot handshake"
 
 [[crossing]]
