@@ -35,7 +35,9 @@ proc tree_leaves {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clkbuf* [$inst getName]]} {
+      set name [$inst getName]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [string match clkbuf* $name] &&
+          ![string match clkbuf_macro* $name]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
@@ -49,9 +51,8 @@ proc tree_leaves {net} {
 
 # Each memory gets a buffer of its own beside the leaf driver nearest its
 # clock pin, fed from that leaf. A memory clock pin loads as much as thirty
-# flops, so on a shared leaf it slows the edge at every register there.
-# Behind its own buffer the memory takes its edge a little after the
-# registers, which also eases the hold at its inputs.
+# flops, so on a shared leaf it slows the edge at every register there. The
+# feed is chosen again once the tree is timed (below).
 set memory_pins_of [dict create]
 foreach entry $memory_clock_pins {
   lassign $entry iterm root
@@ -60,6 +61,7 @@ foreach entry $memory_clock_pins {
 }
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_buffers 0
+set macro_feeds {}
 dict for {name iterms} $memory_pins_of {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set best ""
@@ -76,11 +78,17 @@ dict for {name iterms} $memory_pins_of {
     }
   }
   set leaf [$best getNet]
+  set feed [[$best getInst] findITerm A]
+  if {$feed eq "NULL" || [$feed getNet] eq "NULL"} {
+    error "cts: leaf driver [[$best getInst] getName] has no input net"
+  }
+  set feed_net [$feed getNet]
   incr macro_buffers
   set buffer [odb::dbInst_create $block $macro_buffer_master "clkbuf_macro_$macro_buffers"]
   set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $leaf
+  lappend macro_feeds [$buffer getName] $feed_net
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
@@ -97,6 +105,42 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -placement
+
+# Memory clock feeds
+# Behind its own buffer on a leaf, a memory takes its edge one buffer after
+# the leaf's registers, 50 to 68 ps after their mean at SS, which costs hold
+# at its inputs. Fed from the leaf driver's own input it comes one buffer
+# earlier, which suits most memories, but where that input is a trunk net it
+# comes 50 ps early. Each memory buffer therefore takes whichever of the two
+# nets brings its edge nearer the registers' mean.
+set total 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne ""} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set register_mean [expr {$total / $count}]
+foreach {buffer_name feed_net} $macro_feeds {
+  set input [[$block findInst $buffer_name] findITerm A]
+  set leaf [$input getNet]
+  set on_leaf [get_property [get_pins $buffer_name/Y] arrival_max_rise]
+  $input disconnect
+  $input connect $feed_net
+  estimate_parasitics -placement
+  set on_feed [get_property [get_pins $buffer_name/Y] arrival_max_rise]
+  set chosen $feed_net
+  if {abs($on_feed - $register_mean) >= abs($on_leaf - $register_mean)} {
+    $input disconnect
+    $input connect $leaf
+    estimate_parasitics -placement
+    set chosen $leaf
+  }
+  puts [format "cts: %s on %s (edge %.1f ps on the leaf, %.1f ps on its driver's input, registers' mean %.1f ps)" \
+    $buffer_name [$chosen getName] $on_leaf $on_feed $register_mean]
+}
 report_clock_skew
 report_clock_latency
 
