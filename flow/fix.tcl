@@ -37,7 +37,8 @@ puts "fix: [llength $markers] markers in [file tail $report]"
 
 # Cells named here are treated as markers of their own, for markers that
 # only the sign-off deck shows.
-set spread_cells {}
+# hold11406: V0.M1.AUX.3 at its pin (77.62, 54.95), run 09
+set spread_cells {hold11406}
 foreach name $spread_cells {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "fix: no cell $name" }
