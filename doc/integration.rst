@@ -163,11 +163,11 @@ Scan
 ====
 
 The block has 30 chains (``scan_in[29:0]`` on the north edge and
-``scan_out[29:0]`` on the south). Chain 0 runs on ``ring_clk`` (287 flops) and
+``scan_out[29:0]`` on the south). Chain 0 runs on ``ring_clk`` (289 flops) and
 chains 1 to 29 on ``clk`` (583 or 584 flops each), and no chain mixes clocks. Shift runs both clocks at 10 ns with
 ``scan_en`` high. ``scan_en`` is held low in functional mode, and it also forces
 all clock gates open. The block buffers ``scan_en`` inside, and the chip drives
-it as one pin. The first flop of each of the three reset synchronizers is not
+it as one pin. The nine flops of the three reset synchronizers are not
 scanned. The chain
 order is written by the layout to ``scan_chains.txt`` beside the final DEF.
 
@@ -180,7 +180,7 @@ to the M9 straps from above. Signals use M1 to M7 only.
 The static drop limit is 3% of the supply on each rail (21 mV at 0.7 V),
 counted from the bumps to the cells, and the drops of the chip's grid and of
 the block add. Measured from the block's own M9 pins at the power of the
-workload run (80.3 mW at TT), the block takes 2.33% (16.3 mV) on its worst rail,
+workload run (80.2 mW at TT), the block takes 2.33% (16.3 mV) on its worst rail,
 at the count memory, which leaves 0.67% (4.7 mV) for the chip's grid and bumps
 above it. That share is tight, so the chip should feed the block's M9 straps
 along their length rather than at their ends. The block's power assumes 3 mW
@@ -190,9 +190,8 @@ which are 56.3 mW of the total.
 Still open
 ==========
 
-* one DRC marker at a cell pin in the match band (signoff/pending),
-* the memory clock pins arrive up to 50.4 ps after the registers at SS,
-  against the project's own bound of 50 ps,
+* the DRC deck is run on 72 of the die's 360 windows, and the others are
+  unchecked,
 * characterised SRAM views, without which the macro timing, power and drop
   figures stay estimates.
 

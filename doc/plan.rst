@@ -346,13 +346,13 @@ ring copies it.
 Scan
 ----
 
-Every flop is a scan flop except the first flop of each of the three reset
-synchronizers, which has an asynchronous clear.
-Chains do not mix clocks. Of the 30 chains (``SCAN_CHAINS``), chain 0 is on
-``ring_clk`` (about 290 flops) and chains 1 to 29 are on ``clk``, about 585
-flops each at ``MATCH_UNITS`` 12 (17,221 flops in all). Flops are swapped to scan
-flops after the floorplan and stitched by location after the first global
-placement, and no chain ends on a synchronizer's first stage. ``scan_en``
+Every flop is a scan flop except the nine flops of the three reset
+synchronizers, which stay outside the chains so that no synchronizer stage
+feeds a scan path. Chains do not mix clocks. Of the 30 chains
+(``SCAN_CHAINS``), chain 0 is on ``ring_clk`` (about 290 flops) and chains 1 to
+29 are on ``clk``, about 585 flops each at ``MATCH_UNITS`` 12 (17,214 scan
+flops). Flops are swapped to scan flops after the floorplan and stitched by
+location after the first global placement, and no chain ends on a synchronizer's first stage. ``scan_en``
 drives the test enable of all clock gates, so that gated registers shift.
 
 Clock gating
@@ -419,8 +419,11 @@ standard cells, and the nine macros take 5,899 um², so the core is::
    core      = 226.584 x 139.860 um (1.620:1, on the row and track grid)
    die       = 230.904 x 144.180 um (1.601:1), 33,292 um² with a 2.16 um margin
 
-which gives 46.05% starting utilization. Later RTL changes need a reason from a
-report, a review or a failing test, and the outline stays.
+which gave 46.05% starting utilization. Later RTL changes need a reason from a
+report, a review or a failing test, and the outline stays. The three-flop reset
+synchronizers and the frame start bit (run 07) took the standard cells to
+8,772 um², so the frozen outline now starts at 46.3%, and the floorplan no
+longer sizes the die from the netlist.
 
 Scan adds about 0.07 um² a flop after the floorplan, and buffers come on top
 (see Size), and the placed utilization will read higher than 46%. The

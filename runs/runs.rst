@@ -78,6 +78,46 @@ the standard-cell area without macros.
      - 1
      - 11,265
      - 06_whole_signoff_12_units.rst
+   * - 07 resets on clock edges, grown outline
+     - 6df74ce
+     - GDS, sign-off stopped (crossings, electrical)
+     - +28.7 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 9 router markers, 0 after the fix stage
+     -
+     - 07_resets_on_clock_edges.rst
+   * - 08 frozen outline
+     - b4da1d6
+     - GDS, sign-off FAIL (stale DRC row)
+     - +30.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,592
+     - 08_frozen_outline_signoff.rst
+   * - 09 clean checkout, make signoff
+     - 7707895
+     - GDS, sign-off FAIL (drc, record)
+     - +62.6
+     - 0
+     - +8.4
+     - 0
+     - 1
+     - 11,555
+     - 09_clean_checkout_signoff.rst
+   * - 10 whole sign-off, spread at the run-09 marker
+     - 2c35927
+     - GDS, SIGNOFF PASS
+     - +62.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,555
+     - 10_whole_signoff_pass.rst
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

@@ -1,23 +1,23 @@
 name,figure,value
 posadas_clb,bench_count_records_per_kcycle,1000
 posadas_clb,bench_credit_stall_cycles,99
-posadas_clb,bench_cycles,27563
+posadas_clb,bench_cycles,27583
 posadas_clb,bench_pair_tests_per_kcycle,11749
 posadas_clb,bench_pair_tests_poisson_per_kcycle,5228
 posadas_clb,bench_pair_tests_threshold0_per_kcycle,11845
 posadas_clb,bench_records_per_kcycle,1000
 posadas_clb,bench_scatter_records_per_kcycle,1001
 posadas_clb,bench_scatter_stall_permille,77
-posadas_clb,cell_area_um2,11264.6
+posadas_clb,cell_area_um2,11554.6
 posadas_clb,core_area_um2,31690
 posadas_clb,die_area_um2,33291.7
-posadas_clb,excepted_endpoints,816
+posadas_clb,excepted_endpoints,788
 posadas_clb,exceptions,10
-posadas_clb,hold_slack_ns,0.007335
+posadas_clb,hold_slack_ns,0.008415
 posadas_clb,max_delays_ns,1
 posadas_clb,period_ns,1
-posadas_clb,power_mw,80.277
-posadas_clb,setup_slack_ns,0.088821
-posadas_clb,synth_cells,51138
+posadas_clb,power_mw,80.2323
+posadas_clb,setup_slack_ns,0.06234
+posadas_clb,synth_cells,51910
 posadas_clb,timed_endpoints,71652
-posadas_clb,wire_length_um,481799
+posadas_clb,wire_length_um,492073
