@@ -184,8 +184,8 @@ settled in the specification, and each now has a directed test.
        (cell[7:2]) and forwards the whole updated word before the field
        select, and the memory model returns X on a same-edge read of the word
        being written.
-     - bench run neighbours, against the model; it fails on a copy of the
-       count unit that compares whole cells
+     - bench test neighbours (run bypass,neighbours), against the model; it
+       fails on a copy of the count unit that compares whole cells
    * - R2
      - high
      - A source that sends frame 0 whole after power-up lost it. The block
@@ -194,7 +194,8 @@ settled in the specification, and each now has a directed test.
      - GRID bit 24 (frame start), taken from the first set applied after a
        core reset. With it set the first count pass is taken, and with it
        clear records are dropped up to the next ``atom_last`` as before.
-     - bench run frame_start; it fails on the design before the fix
+     - bench test frame_start (run frame_start,ring); it fails on the design
+       before the fix
    * - R3
      - medium
      - With ``atom_valid`` held high and frames queued, a set that became
@@ -203,8 +204,9 @@ settled in the specification, and each now has a directed test.
      - Already settled. No count pass opens while a set is pending, and an
        opened count pass that has taken no record is withdrawn, so the block
        drains after f+1 and f+2 is the first frame on the new set.
-     - bench run pending; it fails on a copy of the count unit that opens
-       passes with a set pending
+     - bench test pending (run config,pending), with the next count pass
+       within 8 cycles of the drain; it fails on a copy of the count unit that
+       opens passes with a set pending
    * - R4
      - high
      - ``rst_n`` fell just before a ``clk`` edge and cleared the pin-group
