@@ -23,8 +23,8 @@ module posadas_clb_reset_x_tb;
   logic [47:0] ring_in = '0;
   logic [47:0] ring_out;
   logic scan_en = 1'b0;
-  logic [19:0] scan_in = '0;
-  logic [19:0] scan_out;
+  logic [29:0] scan_in = '0;
+  logic [29:0] scan_out;
 
   posadas_clb dut (
     .clk(clk),
