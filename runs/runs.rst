@@ -118,6 +118,16 @@ the standard-cell area without macros.
      - 0
      - 11,555
      - 10_whole_signoff_pass.rst
+   * - 11 clean checkout, make signoff
+     - 0f4453b
+     - GDS, SIGNOFF PASS, project checks pass
+     - +62.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,555
+     - 11_clean_checkout_pass.rst
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

@@ -11,13 +11,14 @@ hard macro in ASAP7 at 1.0 GHz with nine SRAM macros.
 
 ![Layout of the routed block](runs/layout.png)
 
-**Status: SIGNOFF PASS.** The whole sign-off run 10 ([runs/](runs/runs.rst), commit 2c35927) passed all 28 checks that apply, and the project's own checks pass on the same layout (run 11, `make signoff` on a clean checkout). One limit of the specification is listed in [signoff/pending](signoff/pending), because the locked pair-test goal is for eight match units. The RTL is frozen at `MATCH_UNITS` 12, and the outline with it.
+**Status: SIGNOFF PASS.** `make signoff` on a clean checkout of commit 0f4453b (run 11 in [runs/](runs/runs.rst)) rebuilt the block to GDS, passed all 29 sign-off checks that apply, and passed the project's own checks (check-layout, check-targets, scan-shift, reset-x). Run 10 recorded the figures on the same layout. One limit of the specification is listed in [signoff/pending](signoff/pending), because the locked pair-test goal is for eight match units. The RTL is frozen at `MATCH_UNITS` 12, and the outline with it.
 
 ## Targets and measured results
 
-Measured figures are from run 10 (commit 2c35927), the whole sign-off run,
-and from the project's checks in run 11 on the same layout, unless the row
-names another run.
+Measured figures are from run 10 (commit 2c35927), the whole sign-off run
+that recorded them, and from the project's checks in run 11 (commit 0f4453b),
+which rebuilt the same layout from a clean checkout, unless the row names
+another run.
 
 | target | specification | measured | source |
 |---|---|---|---|
