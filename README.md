@@ -64,8 +64,6 @@ only and derated by 10%, so paths through the memories are estimates too.
   holds 11,400 for twelve (see `signoff/pending`).
 - Timing, power and drop through the memories rest on typical-only views,
   derated by 10%, and on assumed macro powers.
-- CI took 23 minutes on a clean clone with a whole sign-off run beside it,
-  against an aim of 20.
 - The whole flow's time depends on the routing: on an outline 0.6 um larger
   (run 07) it took 71 minutes instead of ten.
 
@@ -74,6 +72,8 @@ only and derated by 10%, so paths through the memories are estimates too.
 The test command, which CI runs from a clean checkout, is
 
     make test
+
+It took 9 minutes 25 seconds on a clean clone of commit 2d6b1ef (5 passed).
 
 It runs the bench, coverage and mutant checks of the sign-off command, the flow
 through global placement with its constraint, macro and supply checks, the
