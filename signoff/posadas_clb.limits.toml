@@ -80,5 +80,10 @@ figure = "bench_records_per_kcycle"      # records per 1,000 cycles, less bank s
 min = 999
 
 [[goal]]
-figure = "bench_pair_tests_per_kcycle"   # full groups, 95% of eight tests a cycle
-min = 7600
+figure = "bench_pair_tests_per_kcycle"   # full groups, 95% of one test per match unit a cycle, MATCH_UNITS = 12
+min = 11400
+
+# Outline fixed at RTL freeze: 230.904 x 144.180 um, 1.6:1, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33292

@@ -84,11 +84,6 @@ from = ["u_ring.apply_transfer"]
 to = ["u_ring.pending"]
 reason = "the transfer register holds still while the apply request is up, and the pending register loads only on the synchronized request"
 
-# Throughput goal, raised with MATCH_UNITS (95% of twelve pair tests a cycle)
-[[goal]]
-figure = "bench_pair_tests_per_kcycle"
-min = 11400
-
 # Coverage
 [[coverage.exclude]]
 module = "posadas_count"
