@@ -17,8 +17,8 @@ THREADS ?= 8
 LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco fix final views picture equiv bench function early ci-flow check-layout \
-	check-targets signoff test FORCE
+.PHONY: synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
+	check-layout check-targets check-model check-model-bad signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PNR)/floorplan.odb
@@ -28,7 +28,8 @@ route: $(PNR)/route.odb
 eco: $(PNR)/eco.odb
 fix: $(PNR)/fix.odb
 final: $(PNR)/final.odb
-views: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds
+views: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v \
+	$(VIEWS)/$(TOP)_SS.spef $(VIEWS)/$(TOP)_FF.spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
 picture: runs/layout.png
 
 # Content stamps
@@ -105,6 +106,37 @@ check-targets: $(PNR)/final.def
 	$(LAYOUT_ENV) DEF=$(PNR)/final.def SPEF=$(PNR)/final.spef FLOORPLAN_DEF=$(PNR)/floorplan.def \
 		openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
+# Committed views
+# The abstract and both timing models are kept in views/ for the release, and sign-off compares them with each
+# new build. GDS, netlist, SPEF and SDC stay in the build folder.
+RELEASE_VIEWS := views
+RELEASE_FILES := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib
+release-views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
+	@mkdir -p $(RELEASE_VIEWS)
+	cp $^ $(RELEASE_VIEWS)/
+
+# Timing models against the neighbours' side of the port budgets, one session for each corner
+MODEL_CHECK := $(BUILD)/model_check
+MODEL_CHECK_RUN = SDC_FUNC=$(SDC_FUNC) WORK=$(MODEL_CHECK) sta -no_init -no_splash -exit scripts/check_model.tcl
+check-model: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib
+	@mkdir -p $(MODEL_CHECK)
+	@failed=0; \
+	for corner in SS FF; do \
+		MODEL=$(VIEWS)/$(TOP)_$$corner.lib CORNER=$$corner $(MODEL_CHECK_RUN) || failed=1; \
+	done; \
+	[ $$failed = 0 ]
+
+# The committed SS model with the setup arc of pair_ready made 400 ps slower must fail in the pair output group.
+SLOW_ARC_MODEL := $(MODEL_CHECK)/slow_arc/$(TOP)_SS.lib
+SLOW_ARC_PS := 400
+check-model-bad: $(RELEASE_VIEWS)/$(TOP)_SS.lib tests/cases/model_slow_arc.tcl
+	@mkdir -p $(dir $(SLOW_ARC_MODEL))
+	tclsh tests/cases/model_slow_arc.tcl $< $(SLOW_ARC_MODEL) pair_ready $(SLOW_ARC_PS)
+	@MODEL=$(SLOW_ARC_MODEL) CORNER=SS $(MODEL_CHECK_RUN) > $(MODEL_CHECK)/slow_arc/check.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)' $(MODEL_CHECK)/slow_arc/check.log; \
+	if [ $$status = 0 ]; then echo "check-model passed the slowed model"; exit 1; fi; \
+	grep -q '^FAIL pair out ' $(MODEL_CHECK)/slow_arc/check.log || { echo "check-model failed, but not in pair out"; exit 1; }
+
 # Layout picture for the README, supplies hidden
 PICTURE_WIDTH := 600
 runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
@@ -114,7 +146,7 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 	@ls -l $@
 
 # Whole sign-off, then the project's own checks of what it does not measure
-SIGNOFF_SCRIPTS := check-layout check-targets scan-shift reset-x
+SIGNOFF_SCRIPTS := check-layout check-targets scan-shift reset-x check-model check-model-bad
 signoff: $(PNR)/final.def views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
