@@ -108,7 +108,8 @@ puts "eco: $touched nets to route again"
 # A routed block can stop the router on a pin without an access point
 # (DRT-1231), on nets that were not touched. Every signal wire is then taken
 # up and the whole block routed from the guides, which takes about a minute.
-set route_args [list -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
 if {[catch {route_in_detail $results/eco_drc.rpt {*}$route_args} message]} {
   puts "eco: detailed route stopped ($message), routing every signal net again"
   foreach net [$block getNets] {

@@ -35,18 +35,6 @@ if {[string match "*eco: nothing to repair*" $eco_text]} {
 set markers [read_markers $report]
 puts "fix: [llength $markers] markers in [file tail $report]"
 
-# Cells named here are treated as markers of their own, for markers that
-# only the sign-off deck shows.
-# hold11406: V0.M1.AUX.3 at its pin (77.62, 54.95), run 09
-set spread_cells {hold11406}
-foreach name $spread_cells {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "fix: no cell $name" }
-  set box [$inst getBBox]
-  lappend markers [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] {}]
-}
-
 # Spread and route again
 # The router's last markers sit where hold buffers have packed the cells
 # around a group of flops to 80 or 90%, and their pins then need more tracks
@@ -54,7 +42,8 @@ foreach name $spread_cells {
 # and is legalized again, with the rest of the block locked, so the group
 # opens into the space around it. Markers that are left after routing get a
 # wider reach and more padding in the next pass.
-set route_args [list -bottom_routing_layer M1 -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
+set route_args [list -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1]
 set passes {{1.5 1} {2.5 2} {3.5 2}}
 foreach pass $passes {
   if {[llength $markers] == 0} { break }

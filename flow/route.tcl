@@ -40,6 +40,6 @@ check_antennas -report_file $results/antenna.rpt
 # Detailed route
 # A few markers can stay where the count memory's pins and the bank channels
 # crowd, so the nets named in the report get another pass.
-route_in_detail $results/route_drc.rpt -bottom_routing_layer M1 \
+route_in_detail $results/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 save_stage route

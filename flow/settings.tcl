@@ -65,9 +65,17 @@ set ring_span {0.60 0.96}
 set pair_span {0.30 0.70}
 set vertical_pin_layer M5
 set horizontal_pin_layer M6
+set bus_pin_depth 0.035
+set bus_pin_width 0.032
+# Bus pins on every other track, as the pin placer spaces the rest
+set bus_track_step 2
 
 # Routing layers
-set signal_layers M1-M7
+# The specification allows M1 to M7 for signals, but the router does not see
+# the cells' V0 cuts. An M1 jog that it draws across a pin over a V0 widens
+# the metal there and breaks V0.M1.AUX.3, which its own check never reports,
+# so signals start on M2 and reach M1 only through the pins' vias.
+set signal_layers M2-M7
 set clock_layers M3-M7
 
 # Tap cells
@@ -119,7 +127,7 @@ set setup_margin 0
 set hold_margin 10
 
 # Routing
-set grt_adjustments {M1 0.4 M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
+set grt_adjustments {M2 0.4 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15}
 set antenna_iterations 5
 set route_rounds 3
 
