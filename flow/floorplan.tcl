@@ -301,6 +301,32 @@ foreach inst $srf_insts {
 puts [format "region srf_region: %d cells, %.1f um2, box %.3f %.3f %.3f %.3f" \
   [llength $srf_insts] $srf_area $srf_x0 $srf_y0 [expr {$srf_x0 + $srf_width}] [expr {$srf_y0 + $srf_height}]]
 
+# Force-return bus columns
+# The bus registers in a column west of bank 0 and again east of bank 7, so
+# the long run over the banks lies between the two stages and the ports see
+# only the short hop to the edge.
+set row_x1 [expr {$row_x0 + $row_width}]
+set bus_columns [list \
+  bus_west_region $bus_first_pattern $core_x0 [expr {$row_x0 - $macro_halo}] \
+  bus_east_region $bus_second_pattern [expr {$row_x1 + $macro_halo}] $core_x1]
+foreach {name pattern x0 x1} $bus_columns {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $bus_region_type
+  odb::dbBox_create $region [micron $x0] [micron $bank_y] [micron $x1] [micron $bank_top]
+  set group [odb::dbGroup_create $region [string map {_region _group} $name]]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count != $bus_width} {
+    error "floorplan: $count cells match $pattern, expected $bus_width"
+  }
+  puts [format "region %s: %d cells, box %.3f %.3f %.3f %.3f" $name $count $x0 $bank_y $x1 $bank_top]
+}
+
 # Power grid
 source [file join [file dirname [info script]] power.tcl]
 

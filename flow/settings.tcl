@@ -52,6 +52,11 @@ set macro_halo 1.08
 set count_ram_pin_edge 0.40
 set count_ram_pin_depth 0.024
 
+# Force-return bus columns beside the bank row
+set bus_first_pattern u_fr.first_stage*
+set bus_second_pattern u_fr.fr_out*
+set bus_region_type INCLUSIVE
+
 # Register file fence, centred under the bank row in the match band
 set srf_pattern u_srf.*
 set srf_density 0.65
