@@ -166,6 +166,20 @@ module posadas_clb_tb;
     return core_known >= 2 && !core_sync;
   endfunction
 
+  // 1 or 2 at the two edges after rst_n falls, where the core still runs and transfers
+  // complete as usual, else 0. Read between edges, it names the coming edge.
+  function automatic int core_reset_edge();
+    if (core_known < 2 || !core_sync) return 0;
+    if (!core_settle) return 2;
+    if (!core_meta) return 1;
+    return 0;
+  endfunction
+
+  // transfers at edges 1 and 2
+  int window_records = 0;
+  int window_beats = 0;
+  int window_ready_checks = 0;
+
   // ------------------------------------------------------------------
   // atom input
 
@@ -196,6 +210,14 @@ module posadas_clb_tb;
   frame_result expected[$];
   longint expected_start[$];
 
+  // Inside a pass atom_ready stays high, and only a frame that streams can take a bank from
+  // the scatter. Dropped passes are left out.
+  function automatic bit ready_promised();
+    if (model == null || model.pass_length == 0 || model.dropping) return 0;
+    if (model.pass_scatter != model.expect_scatter) return 0;
+    return !model.pass_scatter || expected.size() == 0;
+  endfunction
+
   function automatic void push_pass(record_q records, bit scatter);
     foreach (records[i]) atom_queue.push_back('{records[i], i == records.size() - 1, scatter});
   endfunction
@@ -223,6 +245,7 @@ module posadas_clb_tb;
     frame_result result;
     atom_beat_t beat;
     bit was_counting;
+    int reset_edge;
     cycle++;
     if (cycle > CYCLE_LIMIT) fail("watchdog: cycle limit reached");
     if ((atom_queue.size() > 0 || expected.size() > 0) && cycle - last_progress > STALL_LIMIT)
@@ -243,6 +266,16 @@ module posadas_clb_tb;
       core_releases++;
       core_release_cycle = cycle;
       release_offered = atom_valid && pair_ready;
+    end
+
+    // edges 1 and 2 of a core reset
+    reset_edge = core_reset_edge();
+    if (reset_edge != 0) begin
+      if (ready_promised()) begin
+        window_ready_checks++;
+        if (atom_ready !== 1'b1) fail($sformatf("atom_ready low at edge %0d of a core reset, inside a pass", reset_edge));
+      end
+      if (atom_valid && atom_ready === 1'b1) window_records++;
     end
 
     // input ready rules
@@ -322,8 +355,17 @@ module posadas_clb_tb;
   logic [1:0] stalled_mask = '0;
   logic stalled_last = 1'b0;
 
+  // pair_hold keeps the link closed. With reset_beat set, the beat on offer when rst_n falls
+  // is held at edge 1 and taken at edge 2.
+  bit pair_hold = 0;
+  bit reset_beat = 0;
+
   always @(negedge clk) begin
-    if (pair_low_left > 0) begin
+    if (reset_beat && core_reset_edge() != 0) begin
+      pair_ready = core_reset_edge() == 2;
+    end else if (pair_hold) begin
+      pair_ready = 1'b0;
+    end else if (pair_low_left > 0) begin
       pair_ready = 1'b0;
       pair_low_left--;
     end else if (pair_burst_percent > 0 && timing_below(1000) < pair_burst_percent) begin
@@ -376,8 +418,10 @@ module posadas_clb_tb;
 
   always @(posedge clk) begin
     logic [21:0] lane;
-    // held while stalled
+    // Held while stalled, and at edge 2 of a core reset too.
     if (pair_stalled && core_running()) begin
+      if (pair_valid !== 1'b1 && core_reset_edge() != 0)
+        fail($sformatf("pair_valid fell before edge %0d of a core reset while its beat was held", core_reset_edge()));
       if (pair_valid !== 1'b1) fail("pair_valid fell while pair_ready was low");
       if (pair_mask !== stalled_mask || pair_last !== stalled_last)
         fail("pair_mask or pair_last changed while pair_ready was low");
@@ -399,6 +443,7 @@ module posadas_clb_tb;
           got_pairs[int'(lane)]++;
         end
       got_beats++;
+      if (core_reset_edge() != 0) window_beats++;
       if (^pair_mask) single_beats++;
       if (pair_last) finish_frame();
     end
@@ -407,28 +452,36 @@ module posadas_clb_tb;
   // ------------------------------------------------------------------
   // output timing
 
-  // A handshake output or ring_out may change only in the time step of a rising edge of its
-  // clock, in reset as in operation. Changes before the first edge are the start-up's own.
+  // Every output may change only in the time step of a rising edge of its clock, in reset as in
+  // operation. Changes before the first edge are the start-up's own. Scan chain 0 runs on
+  // ring_clk and the others on clk, and with scan_en low each scan_out is the last flop of its
+  // chain.
   realtime clk_rise = -1.0;
   realtime ring_clk_rise = -1.0;
 
   always @(posedge clk) clk_rise = $realtime;
   always @(posedge ring_clk) ring_clk_rise = $realtime;
 
-  always @(atom_ready) begin
-    if (clk_rise >= 0.0 && $realtime != clk_rise)
-      fail($sformatf("atom_ready changed to %b between clk edges (last edge at %0t)", atom_ready, clk_rise));
-  end
+  function automatic bit at_edge(realtime rise);
+    return rise < 0.0 || $realtime == rise;
+  endfunction
 
-  always @(pair_valid) begin
-    if (clk_rise >= 0.0 && $realtime != clk_rise)
-      fail($sformatf("pair_valid changed to %b between clk edges (last edge at %0t)", pair_valid, clk_rise));
-  end
+  function automatic void off_edge(string port, string value, string clock, realtime rise);
+    fail($sformatf("%s changed to %s between %s edges (last edge at %0t)", port, value, clock, rise));
+  endfunction
 
-  always @(ring_out) begin
-    if (ring_clk_rise >= 0.0 && $realtime != ring_clk_rise)
-      fail($sformatf("ring_out changed to %h between ring_clk edges (last edge at %0t)", ring_out, ring_clk_rise));
-  end
+  // clk outputs
+  always @(atom_ready) if (!at_edge(clk_rise)) off_edge("atom_ready", $sformatf("%b", atom_ready), "clk", clk_rise);
+  always @(pair_valid) if (!at_edge(clk_rise)) off_edge("pair_valid", $sformatf("%b", pair_valid), "clk", clk_rise);
+  always @(pair_data) if (!at_edge(clk_rise)) off_edge("pair_data", $sformatf("%h", pair_data), "clk", clk_rise);
+  always @(pair_mask) if (!at_edge(clk_rise)) off_edge("pair_mask", $sformatf("%b", pair_mask), "clk", clk_rise);
+  always @(pair_last) if (!at_edge(clk_rise)) off_edge("pair_last", $sformatf("%b", pair_last), "clk", clk_rise);
+  always @(fr_out) if (!at_edge(clk_rise)) off_edge("fr_out", $sformatf("%h", fr_out), "clk", clk_rise);
+  always @(scan_out[29:1]) if (!at_edge(clk_rise)) off_edge("scan_out[29:1]", $sformatf("%h", scan_out[29:1]), "clk", clk_rise);
+
+  // ring_clk outputs
+  always @(ring_out) if (!at_edge(ring_clk_rise)) off_edge("ring_out", $sformatf("%h", ring_out), "ring_clk", ring_clk_rise);
+  always @(scan_out[0]) if (!at_edge(ring_clk_rise)) off_edge("scan_out[0]", $sformatf("%b", scan_out[0]), "ring_clk", ring_clk_rise);
 
   // ------------------------------------------------------------------
   // force-return bus
@@ -468,19 +521,27 @@ module posadas_clb_tb;
   endfunction
 
   // With before_ns set, rst_n falls and rises that long before a clk edge, inside its setup
-  // window, and falls only in a cycle where atom_ready and pair_valid are both high. Returns
-  // once the core runs again.
-  task automatic core_reset_pulse(int cycles, real before_ns = -1.0);
+  // window, and falls only in a cycle where atom_ready and pair_valid are both high. With
+  // hold_beat set, rst_n falls early in a cycle where pair_valid is high, and the beat is held
+  // at edge 1 and taken at edge 2. Returns once the core runs again.
+  task automatic core_reset_pulse(int cycles, real before_ns = -1.0, bit hold_beat = 0);
     int releases;
     longint start;
     releases = core_releases;
+    start = cycle;
     if (before_ns >= 0.0) begin
-      start = cycle;
       do begin
         @(negedge clk);
         if (cycle - start > 20000) fail("bench: atom_ready and pair_valid were never high together");
       end while (!(atom_ready === 1'b1 && pair_valid === 1'b1));
       #(period_ns / 2.0 - before_ns);
+    end else if (hold_beat) begin
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.2);
+        if (cycle - start > 20000) fail("bench: pair_valid was never high before the reset");
+      end while (pair_valid !== 1'b1);
+      reset_beat = 1;
     end else begin
       @(posedge clk);
       #(period_ns * (0.1 + 0.8 * real'(timing_below(100)) / 100.0));
@@ -491,7 +552,18 @@ module posadas_clb_tb;
     else #(period_ns * 0.3);
     rst_n = 1'b1;
     wait (core_releases > releases);
+    reset_beat = 0;
   endtask
+
+  // Fails when no record or no beat crossed at edge 1 or 2 of a core reset since the counts
+  // were taken, or when atom_ready was never due high there.
+  function automatic void check_window(string where, int records, int beats, int ready_checks, bit need_beat);
+    $display("%s: %0d records and %0d beats at edges 1 and 2 of core resets, atom_ready due high at %0d of them",
+             where, window_records - records, window_beats - beats, window_ready_checks - ready_checks);
+    if (window_records == records) fail($sformatf("%s: no record was accepted at edge 1 or 2 of a core reset", where));
+    if (need_beat && window_beats == beats) fail($sformatf("%s: no pair beat was taken at edge 1 or 2 of a core reset", where));
+    if (window_ready_checks == ready_checks) fail($sformatf("%s: atom_ready was never due high at edge 1 or 2 of a core reset", where));
+  endfunction
 
   // A sender that starts again from a frame boundary forgets what it had queued. This runs
   // while atom_ready is still held low for the clearing of the count memory.
@@ -523,6 +595,8 @@ module posadas_clb_tb;
   int ring_edge = 0;
   bit ring_edge_first = 0;
   int ring_first_access = 0;
+  int ring_window = 0;
+  int window_flits = 0;
 
   always @(negedge ring_rst_n) ring_armed = 1;
 
@@ -531,7 +605,16 @@ module posadas_clb_tb;
     else ring_meta <= 1'b1;
   end
 
+  // 1 or 2 at the two edges after ring_rst_n falls, where the node still runs, else 0.
+  function automatic int ring_reset_edge();
+    if (ring_known < 2 || !ring_sync) return 0;
+    if (!ring_settle) return 2;
+    if (!ring_meta) return 1;
+    return 0;
+  endfunction
+
   always @(posedge ring_clk) begin
+    ring_window = ring_reset_edge();
     ring_edge_first = ring_edge == 1 && ring_known >= 2 && ring_sync;
     ring_edge = (ring_known < 2) ? 0 : ring_sync ? 2 : 1;
     ring_settle <= ring_meta;
@@ -574,16 +657,19 @@ module posadas_clb_tb;
     if (ring_edge == 0) begin
       ring_complete(1);
     end else if (ring_edge == 1) begin
-      if (ring_out !== '0) fail($sformatf("ring_out %h at an edge where the ring node is in reset", ring_out));
+      if (ring_out !== '0) fail($sformatf("ring_out %h after an edge where the ring node is in reset", ring_out));
       ring_complete(1);
     end else begin
+      if (ring_window != 0 && !ring_matches(ring_flight, ring_out))
+        fail($sformatf("ring returned %h for %h, taken at edge %0d of a ring reset", ring_out, ring_flight, ring_window));
       if (!ring_matches(ring_flight, ring_out)) fail($sformatf("ring returned %h for %h", ring_out, ring_flight));
+      if (ring_window != 0 && ring_flight_ticket >= 0 && ring_flight[47]) window_flits++;
       if (ring_edge_first && ring_flight_ticket >= 0) ring_first_access++;
       ring_complete(0);
     end
 
-    // next flit
-    if (ring_rst_n && ring_queue.size() > 0) begin
+    // The node runs for two edges after ring_rst_n falls, so flits go on until then.
+    if ((ring_rst_n || ring_reset_edge() != 0) && ring_queue.size() > 0) begin
       request = ring_queue.pop_front();
       ring_flight = request.flit;
       ring_flight_ticket = request.ticket;
@@ -1522,6 +1608,12 @@ module posadas_clb_tb;
     record_q records;
     record_q filler;
     int made;
+    int records_before;
+    int beats_before;
+    int ready_before;
+    records_before = window_records;
+    beats_before = window_beats;
+    ready_before = window_ready_checks;
     cfg = make_config(5, 5, 3, 0);
     cfg.threshold = typical_threshold(cfg);
     start_up(cfg);
@@ -1554,13 +1646,13 @@ module posadas_clb_tb;
     wait_idle();
     check_status("reset in a scatter pass");
 
-    // in the stream, with pairs out
+    // In the stream, with pairs out. The beat on offer as rst_n falls is held at edge 1.
     cluster_frame(cfg, 6, 2 * match_units, 100, records);
     send_same(records);
     while (expected.size() == 0) @(posedge clk);
     while (got_beats <= 20 && expected.size() != 0) @(posedge clk);
     if (expected.size() == 0) fail("bench: the frame ended before the reset in its stream");
-    core_reset_pulse(2);
+    core_reset_pulse(2, -1.0, 1);
     uniform_frame(cfg, 3, filler);
     push_pass(filler, 0);
     apply_shadow_after_reset();
@@ -1613,6 +1705,7 @@ module posadas_clb_tb;
     send_same(records);
     wait_idle();
     check_status("reset 10 ps ahead of an edge");
+    check_window("core reset", records_before, beats_before, ready_before, 1);
   endtask
 
   // After a core reset: the drop-through pass may still be queued, so this does not
@@ -1634,7 +1727,9 @@ module posadas_clb_tb;
     int ticket;
     int tickets[$];
     int checked;
+    int flits_before;
 
+    flits_before = window_flits;
     cfg = make_config(5, 4, 3, 0);
     cfg.threshold = typical_threshold(cfg);
     start_up(cfg);
@@ -1743,6 +1838,94 @@ module posadas_clb_tb;
     write_shadow(model.active);
     wait_idle();
     check_status("ring reset 10 ps ahead of an edge");
+
+    check_copy_after_ring_reset();
+    $display("%0d flits taken at edges 1 and 2 of ring resets", window_flits - flits_before);
+    if (window_flits == flits_before) fail("no flit was taken at edge 1 or 2 of a ring reset");
+  endtask
+
+  // A ring reset in a snapshot handshake while the last beat of a frame is held at the pair
+  // output. The beat is taken inside the reset, so every snapshot after the reset counts the
+  // frame and one from before it does not. From the first edge after the reset the copy reads
+  // 0 until the first snapshot lands, and the whole status from then on.
+  task automatic check_copy_after_ring_reset();
+    record_q records;
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [47:0] back;
+    bit lost;
+    bit copied;
+    int executed;
+    int first_access;
+    int tickets[$];
+    logic [7:0] address[$];
+
+    // a frame with no home atom sends a single beat
+    records.delete();
+    repeat (40)
+      records.push_back(atom_in_cell(model.active, cell_index(model.active, model.active.n_x - 1, draw(model.active.n_y),
+                                                              draw(model.active.n_z)), random_index()));
+    pair_hold = 1;
+    send_same(records);
+    do @(posedge clk); while (pair_valid !== 1'b1);
+    read_settled(REG_FRAMES, value);
+    if (value[15:0] != frames_ended[15:0]) fail($sformatf("FRAMES reads %0d ended with the last beat held, not %0d", value[15:0], frames_ended));
+
+    // Reads at the edge before the fall and at edges 1 and 2.
+    repeat (3) tickets.push_back(ring_post(ring_flit(0, 0, REG_FRAMES, '0)));
+    do begin
+      @(negedge ring_clk);
+      #0.5;
+    end while (ring_flight_ticket != tickets[0]);
+    @(posedge ring_clk);
+    #(1.0 + real'(timing_below(80)) / 10.0);
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (5) @(posedge clk);
+        pair_hold = 0;
+      end
+      begin
+        repeat (2) @(posedge ring_clk);
+        #2.5;
+      end
+    join
+    if (pair_hold || ring_rst_n) fail("bench: the held beat was not released inside the ring reset");
+    ring_rst_n = 1'b1;
+    shadow = '{0, 0, 0, 0, 0};
+    foreach (tickets[i]) ring_wait(tickets[i], back, lost);
+
+    // FRAMES and STATUS by turns, the first taken at the first edge after the reset
+    first_access = ring_first_access;
+    tickets.delete();
+    for (int i = 0; i < 24; i++) begin
+      address.push_back(i % 2 == 0 ? REG_FRAMES : REG_STATUS);
+      tickets.push_back(ring_post(ring_flit(0, 0, address[i], '0)));
+    end
+    copied = 0;
+    executed = 0;
+    foreach (tickets[i]) begin
+      ring_wait(tickets[i], back, lost);
+      if (lost) continue;
+      if (address[i] == REG_FRAMES) want = {model.bad_frames[15:0], frames_ended[15:0]};
+      else want = {30'h0, model.last_refused, model.configured};
+      if (back[31:0] === want) begin
+        copied = 1;
+      end else if (back[31:0] !== '0 || copied) begin
+        fail($sformatf("register %0d read %h %0d ring cycles after the ring reset, expected 0 or %h",
+                       address[i], back[31:0], executed, want));
+      end else if (executed >= 16) begin
+        fail($sformatf("the status copy still read 0 %0d ring cycles after the ring reset", executed));
+      end
+      if (executed == 0 && copied) fail("the status copy was not 0 at the first edge after the ring reset");
+      executed++;
+    end
+    if (ring_first_access == first_access) fail("bench: no read was taken at the first edge after the ring reset");
+    if (!copied) fail("no snapshot reached the status copy after the ring reset");
+
+    write_shadow(model.active);
+    wait_idle();
+    check_status("status copy after a ring reset");
   endtask
 
   task automatic run_ring();
@@ -1910,6 +2093,9 @@ module posadas_clb_tb;
     record_q records;
     logic [31:0] value;
     int first;
+    int records_before;
+    int beats_before;
+    int ready_before;
 
     cfg = make_config(5, 5, 3, 0);
     cfg.threshold = typical_threshold(cfg);
@@ -1952,7 +2138,11 @@ module posadas_clb_tb;
     uniform_frame(cfg, 400, records);
     send_same(records);
     while (!(model.expect_scatter && model.pass_length >= 150)) @(posedge clk);
+    records_before = window_records;
+    beats_before = window_beats;
+    ready_before = window_ready_checks;
     core_reset_pulse(2);
+    check_window("frame start", records_before, beats_before, ready_before, 0);
     restart_sender();
     configure(cfg);
     first = frames_checked;
