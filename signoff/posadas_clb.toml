@@ -37,6 +37,19 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.5]
 
+# Committed views, compared with each new build
+[[rebuilt]]
+committed = "views/posadas_clb.lef"
+built = "build/posadas_clb/views/posadas_clb.lef"
+
+[[rebuilt]]
+committed = "views/posadas_clb_SS.lib"
+built = "build/posadas_clb/views/posadas_clb_SS.lib"
+
+[[rebuilt]]
+committed = "views/posadas_clb_FF.lib"
+built = "build/posadas_clb/views/posadas_clb_FF.lib"
+
 # Memories
 [[macro]]
 name = "fakeram_256x64"
