@@ -128,8 +128,10 @@ rising edge of their clock.
    * - ``scan_out``
      - out
      - ``SCAN_CHAINS``
-     -
-     - chain outputs, tied low in RTL and driven by the chains once stitched
+     - ``clk``, bit 0 ``ring_clk``
+     - chain outputs, tied low in RTL and driven by the chains once stitched.
+       Chain 0 holds the ``ring_clk`` flops, and with ``scan_en`` low each
+       output follows the last flop of its chain
 
 Atom stream
 ===========

@@ -1855,6 +1855,7 @@ module posadas_clb_tb;
     logic [47:0] back;
     bit lost;
     bit copied;
+    int ended;
     int executed;
     int first_access;
     int tickets[$];
@@ -1880,17 +1881,12 @@ module posadas_clb_tb;
     @(posedge ring_clk);
     #(1.0 + real'(timing_below(80)) / 10.0);
     ring_rst_n = 1'b0;
-    fork
-      begin
-        repeat (5) @(posedge clk);
-        pair_hold = 0;
-      end
-      begin
-        repeat (2) @(posedge ring_clk);
-        #2.5;
-      end
-    join
-    if (pair_hold || ring_rst_n) fail("bench: the held beat was not released inside the ring reset");
+    ended = frames_ended;
+    repeat (5) @(posedge clk);
+    pair_hold = 0;
+    repeat (2) @(posedge ring_clk);
+    #2.5;
+    if (frames_ended != ended + 1) fail("bench: the held frame did not end inside the ring reset");
     ring_rst_n = 1'b1;
     shadow = '{0, 0, 0, 0, 0};
     foreach (tickets[i]) ring_wait(tickets[i], back, lost);
