@@ -146,10 +146,12 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 	@ls -l $@
 
 # Whole sign-off, then the project's own checks of what it does not measure
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.
 SIGNOFF_SCRIPTS := check-layout check-targets scan-shift reset-x check-model check-model-bad
+SIGNOFF_FLAGS ?=
 signoff: $(PNR)/final.def views
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; \
 		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
