@@ -218,7 +218,9 @@ settled in the specification, and each now has a directed test.
        handshake outputs, which now change only at ``clk`` edges. The ring
        reset works the same way, so ``ring_out`` never carries a half-cleared
        flit.
-     - a monitor in every bench run that fails on any change of
-       ``atom_ready``, ``pair_valid`` or ``ring_out`` away from a rising
-       edge of its clock; it fails on the design before the fix. Sign-off's
+     - a monitor in every bench run that fails on any change of an output
+       port away from a rising edge of its clock; it fails on the design
+       before the fix. The ``core_reset`` and ``ring_reset`` runs check that
+       the outputs hold through edges 1 and 2 of a reset and fall right after
+       edge 2, and count the transfers taken at those edges. Sign-off's
        output timing covers the paths to both ports

@@ -756,9 +756,9 @@ The reference model gives the exact pair set and slots of each frame, and the
 testbench uses it as its scoreboard. The testbench is written from the
 interface specification, and reads ``MATCH_UNITS`` from the ID register. A run
 may hold several tests, each from power-up, because sign-off takes at most 12
-runs. In every run a monitor fails any change of ``atom_ready`` or
-``pair_valid`` away from a rising ``clk`` edge, and of ``ring_out`` away from a
-rising ``ring_clk`` edge. The runs:
+runs. In every run a monitor fails any change of an output port away from a
+rising edge of its own clock (``ring_out`` and ``scan_out[0]`` on ``ring_clk``,
+the rest on ``clk``). The runs:
 
 .. list-table::
    :header-rows: 1
@@ -790,10 +790,13 @@ rising ``ring_clk`` edge. The runs:
    * - core_reset
      - core reset in each pass and in the stream, ``rst_n`` asserted and
        released 10 ps before an edge with ``atom_valid`` and ``pair_ready``
-       high, transfers at the two edges before the reset takes effect, an
-       access in the first cycle after reset
+       high, transfers at the two edges before the reset takes effect (with
+       ``atom_ready`` and ``pair_valid`` held through them and low right after
+       edge 2), an access in the first cycle after reset
    * - ring_reset
-     - ring reset in mid-traffic and inside each handshake window, a flit on
+     - ring reset in mid-traffic and inside each handshake window, flits at
+       the two edges before it takes effect, a reset during a snapshot
+       handshake with a snapshot in the first ring cycle after it, a flit on
        the first edge after release
    * - frame_start, ring
      - frame 0 sent whole after power-up with frame start set, a reset
