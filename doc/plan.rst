@@ -795,9 +795,9 @@ the rest on ``clk``). The runs:
        edge 2), an access in the first cycle after reset
    * - ring_reset
      - ring reset in mid-traffic and inside each handshake window, flits at
-       the two edges before it takes effect, a reset during a snapshot
-       handshake with a snapshot in the first ring cycle after it, a flit on
-       the first edge after release
+       the two edges before it takes effect, a reset with status reads in
+       flight and reads of FRAMES and STATUS from the first edge after
+       release
    * - frame_start, ring
      - frame 0 sent whole after power-up with frame start set, a reset
        between frames and one inside a scatter pass, frame start clear and
