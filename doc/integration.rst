@@ -2,199 +2,330 @@
 Posadas-CLB integration notes
 ==============================
 
-Posadas-CLB is delivered as one flat hard macro, ``posadas_clb``, and the node
-chip carries four identical copies, each feeding a quarter of the interaction
-pipelines. These notes cover what the chip needs in order to place, connect,
-time and power the block. Port behaviour is given in the interface
-specification, and the block's internals in the Posadas-CLB specification.
+Posadas-CLB is delivered as one flat hard macro, ``posadas_clb``, of
+230.904 x 144.180 um in ASAP7. The node chip carries four identical copies,
+each feeding a quarter of the interaction pipelines. The force-return bus runs
+straight through the block from west to east, so copies placed in a row abut
+bus to bus. What the block does at its ports is given in the interface
+specification, and how it is built in the Posadas-CLB specification.
+
+The layout and every view below were built in run 12, and the figures we
+measured on them name that run. Power comes from run 13, which recorded the
+sign-off figures of this layout, and the static drop from run 14, the whole
+release sign-off of a clean checkout, which rebuilt the same layout.
 
 Hand-off views
 ==============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
+``make views`` writes every view into ``build/posadas_clb/views/`` from the
+final layout. ``make release-views`` copies the abstract and both timing
+models into ``views/``, where they are committed, and every whole sign-off
+compares the committed copies with the ones it has just built.
 
-   * - View
-     - Content
-   * - GDS
-     - the routed block with the SRAM macros merged
-   * - LEF
-     - outline, pins and obstructions, with M1 to M7 blocked except at pins
-       and the M8 and M9 supply straps as pins
-   * - Liberty, SS
-     - 0.63 V, 100 C, written from the routed block with extracted parasitics
-   * - Liberty, FF
-     - 0.77 V, 0 C, for hold at the chip level, written in a session of its
-       own
-   * - netlist
-     - the final netlist, with scan stitched
-   * - SPEF
-     - extracted parasitics of the routed block, for flat timing at the chip
-   * - SDC
-     - the block's constraints in both modes (``func`` and ``shift``)
+================  ==========================================  ==========================================
+View              File                                        Content
+================  ==========================================  ==========================================
+abstract          ``posadas_clb.lef``, also in ``views/``     outline, signal and supply pins,
+                                                              obstructions
+timing model, SS  ``posadas_clb_SS.lib``, also in ``views/``  0.63 V, 100 C, functional mode, from the
+                                                              routed block with extracted parasitics
+timing model, FF  ``posadas_clb_FF.lib``, also in ``views/``  0.77 V, 0 C, functional mode, for hold
+layout            ``posadas_clb.gds``                         routed block with fill, the cells' layouts
+                                                              merged
+netlist           ``posadas_clb.v``                           final netlist with the scan chains
+                                                              stitched, fill left out
+parasitics        ``posadas_clb_SS.spef``,                    extracted wires, for flat timing
+                  ``posadas_clb_FF.spef``
+constraints       ``posadas_clb_func.sdc``,                   each mode, as read on the final layout
+                  ``posadas_clb_shift.sdc``
+scan chain order  ``build/posadas_clb/pnr/scan_chains.txt``   each chain's flops from ``scan_in`` to
+                                                              ``scan_out``, written by the place stage
+================  ==========================================  ==========================================
 
-The Liberty views are written from an SDC without ``set_driving_cell``, so that
-the clock port's driver is not counted into each arc. The SRAM views in the
-kit are typical only and we derate them by 10%. Any arc of the block's Liberty
-that runs through an SRAM is therefore an estimate.
+The timing models cover the functional mode only and hold no driver of the
+block's ports, so the chip times its own drivers. Scan shift is timed flat,
+with the netlist, the parasitics and the shift constraints. The kit has one
+set of RC rules, so both parasitics files hold the same extraction. The kit
+ships no layout for the SRAM macros, and the GDS holds the nine memories as
+their LEF views only. The chip must merge the memories' own layout before its
+DRC and LVS.
 
-Pins
-====
+Abstract
+========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 48 40
+Signal pins sit on the die edge, on M5 along the north and south edges and on
+M6 along the west and east edges. An M5 pin is 0.024 um wide and 0.084 um
+deep, and an M6 pin 0.032 um wide and 0.070 um deep. Pins are at least two
+tracks apart (0.096 um on M5, 0.128 um on M6), and every group but the ring
+uses every other track. Positions are pin centres, x from the west edge and y
+from the south edge.
 
-   * - Edge
-     - Ports
-     - Place
-   * - north
-     - ``atom_valid``, ``atom_ready``, ``atom_data``, ``atom_last``,
-       ``atom_scatter``
-     - west half
-   * - north
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
-     - centre
-   * - north
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
-     - east part
-   * - south
-     - ``pair_valid``, ``pair_ready``, ``pair_data``, ``pair_mask``,
-       ``pair_last``, ``scan_out``
-     - centre
-   * - west
-     - ``fr_in[255:0]``
-     - at the height of the bank row, on M6
-   * - east
-     - ``fr_out[255:0]``
-     - at the height of the bank row, on M6
+=====  ==================================================  =====  ================================
+Edge   Ports                                               Layer  Along the edge (um)
+=====  ==================================================  =====  ================================
+north  ``atom_valid``, ``atom_scatter``, ``atom_ready``,   M5     x 90.540 to 96.972
+       ``atom_last``, ``atom_data[63:0]`` (68 pins)
+north  ``clk``                                             M5     x 111.468
+north  ``rst_n``                                           M5     x 117.612
+north  ``scan_en``, then ``scan_in[29:0]``                 M5     x 125.388, then 126.444 to 129.228
+north  ``ring_rst_n``                                      M5     x 148.236
+north  ``ring_clk``, ``ring_in[47:0]`` and                 M5     x 151.884 to 164.844
+       ``ring_out[47:0]`` interleaved
+south  ``pair_data[43:0]``, ``pair_last``,                 M5     x 69.324 to 73.932
+       ``pair_mask[1:0]``, ``pair_ready``, ``pair_valid``
+       (49 pins)
+south  ``scan_out[29:0]``                                  M5     x 158.796 to 161.580
+west   ``fr_in[255:0]``                                    M6     y 62.736 to 95.376
+east   ``fr_out[255:0]``                                   M6     y 62.736 to 95.376
+=====  ==================================================  =====  ================================
 
-Port budgets are set for abutted or nearby neighbours and count from the mean
-clock arrival at the block's port registers. The chip's clock skew between a
-neighbour's registers and the block's therefore comes out of the outside
-share.
+Bit k of ``fr_in`` and bit k of ``fr_out`` sit on the same M6 track, at
+y = 62.736 + 0.128·k um, with bit 0 lowest. The pins lie inside the height of
+the bank row (y 58.080 to 100.080 um), so a neighbour's bus meets the block bit
+for bit when the two abut at the same y.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 24 46
+The LEF obstructs every metal layer, M1 to M9, over the whole block. The chip
+can route nothing across the block, and it reaches the block's supply only at
+the M8 and M9 pin shapes, from above.
 
-   * - Interface
-     - Outside the block
-     - Minimum delay
-   * - atom input, in and out
-     - 450 ps
-     - 0 ps
-   * - pair output, in and out
-     - 500 ps
-     - 0 ps
-   * - ``fr_in``, ``fr_out``
-     - 400 ps each
-     - 0 ps
-   * - ring, in and out
-     - 4.0 ns of 10 ns
-     - 0 ps
+=======  ===============  ======  ==========  ==========  ===================  =================
+Net      Layer            Straps  Width (um)  Pitch (um)  Centres (um)         Extent (um)
+=======  ===============  ======  ==========  ==========  ===================  =================
+``VDD``  M9, vertical     11      1.6         21.6        x = 7.76 + 21.6·k    y 2.151 to 142.029
+``VSS``  M9, vertical     11      1.6         21.6        x = 5.16 + 21.6·k    y 2.151 to 142.029
+``VDD``  M8, horizontal   7       1.6         21.6        y = 7.76 + 21.6·k    x 2.160 to 228.744
+``VSS``  M8, horizontal   7       1.6         21.6        y = 5.16 + 21.6·k    x 2.160 to 228.744
+=======  ===============  ======  ==========  ==========  ===================  =================
 
-The block meets hold at FF against a neighbour path of 0 ps on all ports.
+The M8 straps are joined to the M9 straps inside the block, so the chip feeds
+the 22 M9 straps. It should drop vias along the whole length of every one,
+because sign-off takes every M9 shape as an ideal supply for the block's own
+drop, and straps fed only at their ends add a drop that this figure leaves
+out.
 
 Clocks
 ======
 
-``clk`` (1.0 ns) enters at the north centre, and ``ring_clk`` (10 ns) in the
-east part of the north edge. The two are asynchronous, and the block needs no
-phase relation between them. Neither clock is divided or generated inside the
-block. The SRAM clock pins hang on the register tree of ``clk``, and the
-block's insertion delay is in its Liberty views for the chip to balance
-against. In scan shift both clocks run at 10 ns.
+``clk`` (1.0 ns) and ``ring_clk`` (10 ns) are asynchronous, and the block
+needs no phase relation between them. The SRAM clock pins hang on the register
+tree of ``clk``.
+
+The timing models give the clock tree delay from each clock pin as its
+earliest and latest clock pin inside, for the rising edge. The table gives
+them with the pin driven by a BUFx4, as the block's own constraints assume,
+beside the mean over the registers measured on the layout without derate
+(16,931 registers on ``clk`` and 292 on ``ring_clk``). Delays are in ps, all
+from run 12.
+
+============  ======  ========  ======  ========  ===============  ===============
+Clock         Corner  Earliest  Latest  Midpoint  Registers' mean  Pin capacitance
+============  ======  ========  ======  ========  ===============  ===============
+``clk``       SS      221.9     272.3   247.1     246.1            12.1 to 12.4 fF
+``clk``       FF      131.7     164.6   148.1     141.6            12.3 to 12.6 fF
+``ring_clk``  SS      116.3     138.2   127.3     130.5            3.8 to 4.2 fF
+``ring_clk``  FF      67.7      83.0    75.4      76.4             4.1 to 4.4 fF
+============  ======  ========  ======  ========  ===============  ===============
+
+The chip treats each clock pin as a sink with a fixed insertion delay and
+balances its tree so that the block's registers take each edge with the
+neighbours' registers. We recommend balancing to the registers' mean, because
+the port budgets count from it. The models give no mean, so ``make
+check-model`` takes the midpoint instead. The two differ by at most 6.5 ps
+(``clk`` at FF), which moves the margins below by no more than that.
+
+Port budgets
+============
+
+Each port budget gives the neighbour a share of the cycle outside the block,
+counted from the mean clock arrival at the block's registers, and the chip's
+skew between a neighbour's registers and the block's comes out of that share.
+The functional constraints refer the budgets to the clock pin of a register
+near that mean (``u_srf.g_entry[3].stored[18]`` on ``clk``,
+``u_ring.status_copy[115]`` on ``ring_clk``).
+
+==============================  ==========================  =========================
+Interface                       Outside the block, at most  Outside the block, at least
+==============================  ==========================  =========================
+atom input, in and out          450 ps                      0 ps
+pair output, in and out         500 ps                      0 ps
+``fr_in``, ``fr_out``           400 ps each                 0 ps
+ring, in and out                4.0 ns of 10 ns             0 ps
+scan ports, functional mode     500 ps                      0 ps
+scan ports, shift mode          4.0 ns of 10 ns             0 ps
+==============================  ==========================  =========================
+
+``make check-model`` puts the neighbours' side of each budget around the
+timing models, one corner a session, with 30 ps of setup and 10 ps of hold
+uncertainty on ``clk``, 300 ps of setup uncertainty on ``ring_clk`` and 5% OCV
+on the insertion delay. Run 12 gave the worst slack below, in ps. No port
+group's path passes through an SRAM, so none of these figures rests on the
+memories' views.
+
+========  =====  ========  =======  ========  =======
+Group     Ports  SS setup  SS hold  FF setup  FF hold
+========  =====  ========  =======  ========  =======
+atom in   68     +173.5    +61.6    +345.7    +27.0
+pair out  49     +145.1    +56.6    +301.1    +26.6
+bus in    256    +348.3    +47.7    +454.8    +19.1
+bus out   256    +283.2    +84.2    +424.9    +37.4
+ring in   48     +5,035.0  +36.7    +5,343.6  +11.8
+ring out  48     +5,500.3  +82.2    +5,604.5  +35.2
+scan      60     +187.9    +47.5    +316.5    +21.2
+========  =====  ========  =======  ========  =======
+
+The hold margins at FF are what the chip may leave as clock skew between a
+neighbour and the block when the neighbour's path is 0 ps. A copy of the SS
+model with the setup arc of ``pair_ready`` made 400 ps slower fails the check
+in the pair output group at -230.0 ps (``make check-model-bad``, run 12).
+
+Force-return bus
+================
+
+The bus passes through two register stages on ``clk``
+(``u_fr.first_stage`` and ``u_fr.fr_out``), so ``fr_out`` equals ``fr_in``
+two cycles later. It has no reset and no enable, keeps running through either
+reset and holds unknown values for the first two cycles after power-up. The
+first stage is placed in a column west of bank 0 (x 7.290 to 21.708 um) and
+the second in a column east of bank 7 (x 209.196 to 228.474 um), both level
+with the bank row (y 58.050 to 99.900 um). The long run over the banks therefore lies between
+the two stages, and each port sees only the short hop to its column.
+
+The timing models give the figures below for the worst bit, with the pins
+driven by a BUFx4 and each output loaded with 10 fF (run 12). The first two
+columns count from the edge at the block's ``clk`` pin, as the Liberty does.
+The last two count from the registers' edge with the tree balanced to the
+registers' mean, which is the pin's edge plus 246.1 ps (SS) or 141.6 ps (FF).
+A negative setup lets the data arrive after the edge, and a negative hold lets
+it change before the edge.
+
+====================================  =======  =======  =============  =============
+Figure (ps)                           SS, pin  FF, pin  SS, registers  FF, registers
+====================================  =======  =======  =============  =============
+``fr_in`` setup, before the edge      -41.9    -42.3    204.2          99.3
+``fr_in`` hold, after the edge        180.4    113.4    -65.8          -28.1
+``fr_out`` clock to output, latest    496.7    272.2    250.6          130.6
+``fr_out`` clock to output, earliest  372.3    213.6    126.1          72.0
+====================================  =======  =======  =============  =============
+
+Take the west side at SS as an example. A neighbour that launches at the
+registers' edge must deliver ``fr_in`` by 1,000 − 204.2 = 795.8 ps, less the
+30 ps of setup uncertainty, and the budget only asks it to be there by 400 ps.
+The bus groups of ``make check-model`` give the margins with OCV and
+uncertainty counted.
 
 Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` are active low. Either may be asserted and
-released at any time and in either order, with no relation to the other clock.
-Each is synchronized inside the block, and the chip needs no synchronizer of its
-own. A pulse of any length gives a full reset, but the reset's own clock must
-run for it to take effect.
+released at any time, in either order and with no relation to either clock.
+Each is taken by the first flop of a three-flop synchronizer, so the chip
+needs none of its own, and the logic sees the reset only at edges of its own
+clock, which must run for the reset to take effect.
 
-The reset reaches the logic through three flops, so every output changes only
-right after a clock edge and is timed like any other output. With ``rst_n``
-falling between ``clk`` edges 0 and 1, ``atom_ready`` and ``pair_valid`` fall
-right after edge 2, and transfers at edges 1 and 2 still complete. The
-receiver and the sender must count those with the abandoned frames. The
-block's constraints bound the path from ``rst_n`` to the first flop to one
-core period.
+====================  ======================================  ======================================
+Reset                 ``rst_n``                               ``ring_rst_n``
+====================  ======================================  ======================================
+Synchronizers         ``u_rst_core`` on ``clk``               ``u_rst_ring`` on ``ring_clk``, and
+                                                              ``u_rst_ring_core`` on ``clk`` for the
+                                                              core half of the snapshot handshake
+Clocks that must run  ``clk``                                 ``ring_clk``, and ``clk`` for the
+                                                              snapshot handshake
+Outputs in reset      ``atom_ready`` and ``pair_valid`` low   ``ring_out`` 0 from the third
+                      from right after the second ``clk``     ``ring_clk`` edge after ``ring_rst_n``
+                      edge after ``rst_n`` falls              falls
+====================  ======================================  ======================================
 
-A core reset abandons the frames in flight, and their ``pair_last`` beats are
-not sent. The pair receiver must treat a core reset as the end of any frame it
-was receiving. A sender that starts again from a frame boundary after the
-reset sets GRID bit 24 (frame start) in the first set it applies, and its first
-frame is then taken. Otherwise records up to the next ``atom_last`` are dropped.
-After a core reset the block comes up unconfigured. Software writes APPLY over the ring once (the ring shadow
-survives), and ``atom_ready`` rises once the count memory is clear. A ring
-reset alone leaves the data path running.
+A pulse of any length gives a full reset, even a glitch, so the chip must
+drive both resets glitch-free from a flop. The constraints bound the wire from
+each reset pin to its first synchronizer flop to one core period (1.0 ns) and
+leave removal untimed, because a late release costs one cycle. The models
+therefore hold a setup arc for each reset and no hold arc.
 
-Force-return bus
-================
-
-The bus passes through exactly two register stages on ``clk``, so ``fr_out``
-equals ``fr_in`` two cycles later. It has no reset and no enable and keeps
-running through either reset. Bit k of ``fr_in`` and of ``fr_out`` sit at the
-same height on the west and east edges, on M6, in the same order and pitch, so
-that blocks in a row line up when abutted.
-
-Each side has 400 ps outside the block. On the west side that covers the
-neighbour's clock to output and the wire to ``fr_in``. On the east side it
-covers the wire from ``fr_out`` and the neighbour's setup. Inside, the bus
-uses about 545 ps from ``fr_in`` to the first stage and 510 ps from the second
-stage to ``fr_out``, and crosses the bank row on M6 between the stages.
+A core reset abandons the frames in flight, so the pair receiver must treat a
+frame it was receiving as ended, and software writes APPLY once over the ring
+before the next frame. The interface specification gives the details in
+sections Resets and First access after a core reset.
 
 Register ring
 =============
 
 Nodes are daisy-chained, ``ring_out`` of one node to ``ring_in`` of the next,
-and the last node's ``ring_out`` returns to the ring controller. Each node adds
-one ``ring_clk`` register stage. A request reaches the node whose position in
-the chain equals its hop count, counting the first node as 0. The chip's ring
-order therefore fixes each binner's hop. All four binners read the same ID, and
-software tells them apart by hop. While a node's ring reset is asserted its
-``ring_out`` is 0, which the next node forwards as an invalid flit.
+and the last node's ``ring_out`` returns to the ring controller. Each node
+adds one ``ring_clk`` register stage. A request is executed by the node whose
+position in the chain equals its hop count, counting the first node as 0, so
+the chip's ring order fixes each binner's hop. All four binners read the same
+ID (0xC1B0010C at 12 match units), and software tells them apart by hop.
 
 Scan
 ====
 
-The block has 30 chains (``scan_in[29:0]`` on the north edge and
-``scan_out[29:0]`` on the south). Chain 0 runs on ``ring_clk`` (289 flops) and
-chains 1 to 29 on ``clk`` (583 or 584 flops each), and no chain mixes clocks. Shift runs both clocks at 10 ns with
-``scan_en`` high. ``scan_en`` is held low in functional mode, and it also forces
-all clock gates open. The block buffers ``scan_en`` inside, and the chip drives
-it as one pin. The nine flops of the three reset synchronizers are not
-scanned. The chain
-order is written by the layout to ``scan_chains.txt`` beside the final DEF.
+The block has 30 chains, with ``scan_in[29:0]`` on the north edge and
+``scan_out[29:0]`` on the south. Every flop is a scan flop except the nine
+flops of the three reset synchronizers, which gives 17,214 scan flops. No
+chain mixes clocks.
 
-Supplies and IR drop
-====================
+============  =====  ===============  ==================================================
+Clock         Flops  At ``scan_out``  Chains
+============  =====  ===============  ==================================================
+``ring_clk``  289    inverted         0
+``clk``       583    inverted         3, 6, 8, 11, 14, 16, 19, 22, 24, 27, 29
+``clk``       584    true             1, 2, 4, 5, 7, 9, 10, 12, 13, 15, 17, 18, 20, 21,
+                                      23, 25, 26, 28
+============  =====  ===============  ==================================================
 
-``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps. The chip connects
-to the M9 straps from above. Signals use M1 to M7 only.
+The ASAP7 scan flop has only a QN output, so every flop inverts the data
+shifted through it. Pattern generation must take the inversion from the
+netlist and the chain order from ``scan_chains.txt``.
+
+Shift runs both clocks at 10 ns with ``scan_en`` high, and the longest chain
+loads in 584 cycles (5.84 us). ``scan_en`` drives the scan enable of every
+flop and the test enable of all 343 clock gates through a buffer tree inside
+the block, and it must be held low in functional mode. The constraints fix it
+by case analysis in both modes, so no path from it is timed and the models
+hold no arc for it. Driven by a BUFx4, it reaches the last of its 17,557 pins
+1,858.5 ps after the block's pin at SS, without derate (run 12). The tester
+must change it at least that long, plus the flops' setup, before the next
+edge of either clock. No capture at 1.0 GHz right after ``scan_en`` falls is
+constrained.
+
+Power and static drop
+=====================
+
+Power on the workload run is 81.3 mW at TT (run 13).
 
 The static drop limit is 3% of the supply on each rail (21 mV at 0.7 V),
-counted from the bumps to the cells, and the drops of the chip's grid and of
-the block add. Measured from the block's own M9 pins at the power of the
-workload run (80.2 mW at TT), the block takes 2.33% (16.3 mV) on its worst rail,
-at the count memory, which leaves 0.67% (4.7 mV) for the chip's grid and bumps
-above it. That share is tight, so the chip should feed the block's M9 straps
-along their length rather than at their ends. The block's power assumes 3 mW
-for each of the eight banks and 4 mW for the count memory, both estimates,
-which are 56.3 mW of the total.
+counted from the bumps to the cells. The drops of the chip's grid and of the
+block add, so the chip is left 3% less the block's own drop.
 
-Still open
-==========
+=======  ================================  =======================================
+Rail     Block, from its M9 pins (run 14)  Left for the chip, bumps to the M9 pins
+=======  ================================  =======================================
+``VDD``  2.27% (15.9 mV)                   0.73%
+``VSS``  2.34% (16.4 mV)                   0.66%
+=======  ================================  =======================================
 
-* the DRC deck is run on 72 of the die's 360 windows, and the others are
-  unchecked,
-* characterised SRAM views, without which the macro timing, power and drop
-  figures stay estimates.
+The worst drop on both rails is at the count memory, whose assumed 4 mW comes
+in through its own M4 stripes and macro grid. The plan gives the block 1% of
+each rail and the chip 2%, and the block misses its share, so the chip must
+keep its own grid's drop under the figures above. Feed every M9 strap, as
+described under Abstract.
 
-The outline, pins, chains and views come from the layout of the last run in
-``runs/``, and ``make views`` writes the LEF, SS and FF Liberty, netlist, SPEF
-and SDC into ``build/posadas_clb/views``.
+Estimates and unchecked items
+=============================
+
+These figures are estimates:
+
+* slack on paths through a memory, because the kit's memory views are typical
+  only (0.7 V, 25 C) and we derate them by 10%,
+* the power on the workload, and with it the static drop and the chip's share,
+  because each bank is taken at an assumed 3 mW and the count memory at 4 mW,
+* the FF timing of the wires, because the kit's single set of RC rules gives
+  FF the same parasitics as SS,
+* the registers' mean and the bus figures counted from it, because the mean
+  comes from the layout without derate and not from the models.
+
+Sign-off draws 72 of the die's 360 windows for its DRC deck on each run.
+Twelve further draws (run 12) and the release run's own (run 14) covered 253
+windows, which hold 98.5% of the logic cells, all clean. The other 107
+windows were never checked, and 65 of them hold no logic cell. DRC and LVS take the memories as their LEF
+pins, which the chip's own checks must cover with the memories' layout.

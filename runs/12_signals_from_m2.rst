@@ -1,5 +1,5 @@
 Signals from M2, aligned bus pins and bus columns
-================================================
+=================================================
 
 Runs 06 and 09 each found one V0.M1.AUX.3 marker that the router's own check
 did not report, and the fix stage of runs 10 and 11 spread the cells around

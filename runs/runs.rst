@@ -128,6 +128,36 @@ the standard-cell area without macros.
      - 0
      - 11,555
      - 11_clean_checkout_pass.rst
+   * - 12 signals from M2, aligned bus pins, bus columns; DRC seeds 1 to 12
+     - 9c615f7
+     - GDS, views, check-model and check-targets pass; DRC clean on 252 of 360 windows
+     - +82.2 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 11,615
+     - 12_signals_from_m2.rst, 12_drc_windows.txt
+   * - 13 figures recorded, worst paths
+     - d3b88bb
+     - sign-off of bench, size, placement, routing, power, slack, exceptions, constrained
+     - +94.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 11,615
+     - 13_worst_paths.rst
+   * - 14 release sign-off, make signoff from a clean checkout
+     - ef0c43b
+     - GDS, SIGNOFF PASS under the release bars, project checks pass
+     - +94.9
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 11,615
+     - 14_release_signoff.rst, 14_signoff_excerpt.txt
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

@@ -1,0 +1,110 @@
+=============================
+Posadas-CLB 1.0 release note
+=============================
+
+Posadas-CLB 1.0 is the cell-list binner of the molecular-dynamics node chip,
+one of four identical copies, as a flat hard macro in ASAP7 at 1.0 GHz. It
+bins each frame of atoms into eight cell-memory banks, streams the half shell
+of every home cell past twelve match units and sends the passing pairs on a
+two-lane pair link. A 256-bit force-return bus crosses it through two register
+stages, and a register ring on its own clock carries configuration and status.
+
+Contents
+========
+
+======================  ==============================  ==============================================
+Part                    Where                           Notes
+======================  ==============================  ==============================================
+RTL                     ``rtl/``                        SystemVerilog, ``MATCH_UNITS`` 12 and
+                                                        ``SCAN_CHAINS`` 30, ID register 0xC1B0010C
+memory models           ``models/``                     simulation models of the two SRAM macros
+testbench               ``tb/``                         reference model and self-checking testbench,
+                                                        with the workload run for throughput and power
+constraints             ``constraints/``                functional and scan shift modes
+flow                    ``Makefile``, ``flow/``,        synthesis to the final stage and the views
+                        ``tools/``
+sign-off configuration  ``signoff/``                    the specification's limits, with no open item
+project checks          ``scripts/``, ``tests/``        layout, target and timing model checks, scan
+                                                        shift and four-state reset simulations
+hand-off views          ``views/``, and                 LEF and SS and FF Liberty committed, the rest
+                        ``build/posadas_clb/views/``    built by ``make views``
+documents               ``doc/``, ``runs/``             specification, interface specification,
+                                                        design review, integration notes, run records
+======================  ==============================  ==============================================
+
+The layout and the views of this release were built in run 12. Against the
+layout of run 11, signal routing starts on M2, so the layout has no M1 signal
+wire. Bit k of ``fr_in`` and ``fr_out`` sits on the same M6 track on the west
+and east edges (141 of the 256 bits did before). The first bus stage is placed
+in a column west of bank 0 and the second in a column east of bank 7, as the
+specification draws them. The committed views and the timing model check are
+new since run 11.
+
+Sign-off
+========
+
+===  =====================================================  ==========================================
+Run  What                                                   Result
+===  =====================================================  ==========================================
+12   layout and views, the timing models checked against    all seven port groups pass at both
+     the port budgets at SS and FF, DRC on twelve seeds     corners; DRC clean on 252 of 360 windows
+13   main figures recorded (bench, size, placement,         8 checks pass
+     routing, power, slack, exceptions, constrained)
+14   ``make signoff SIGNOFF_FLAGS=--release`` from a clean  SIGNOFF PASS, 30 checks, and every project check passes
+     checkout of commit ef0c43b
+===  =====================================================  ==========================================
+
+The functional setup slack at SS is +94.9 ps and the hold slack at FF is
++8.7 ps (run 13). Power on the workload run is 81.3 mW at TT (run 13), and the
+static drop is 2.27% on ``VDD`` and 2.34% on ``VSS`` (run 14). The README holds the full table of
+targets against measured figures, and the run records hold each run's
+reports.
+
+Rebuilding
+==========
+
+Everything is built from a checkout and the installed tools.
+
+=========================  ===================================================================
+Command                    What it does
+=========================  ===================================================================
+``make signoff``           rebuilds every stage to GDS and the hand-off views, runs the whole
+                           sign-off and then the project's own checks (``check-layout``,
+                           ``check-targets``, ``scan-shift``, ``reset-x``, ``check-model``,
+                           ``check-model-bad``); ``SIGNOFF_FLAGS=--release`` applies the
+                           release bars
+``make views``             writes the LEF, both Liberty models, GDS, netlist, both SPEF files
+                           and both SDC files into ``build/posadas_clb/views/``
+``make release-views``     copies the LEF and both Liberty models into ``views/`` for commit,
+                           and every whole sign-off compares them with its own build
+=========================  ===================================================================
+
+Known weaknesses
+================
+
+This list is as of this release.
+
+* Two mutants survive (28 of 30 caught, 20 of 20 in control logic, run 14).
+  One drops the reset term in the clock gate of register-file entry 10, whose
+  flops have no reset and are always written before they are read. The other
+  leaves the first flop of the ring-reset synchronizer on ``clk`` never reset.
+  The ``ring_reset`` run now resets the ring with status reads in flight and
+  reads from the first edge after release, and the mutant still gives the
+  same traces: the core's acknowledge follows the synchronized request within
+  a cycle, and every new request reloads the snapshot before the ring copies
+  it. No port shows either mutant.
+* The DRC deck ran on 253 of the die's 360 windows over twelve seeds and the
+  release run's own draw. The 107 windows never drawn hold 1.5% of the logic
+  cells, and 65 of them none. The
+  router does not see the cells' V0 cuts, and routing signals from M2 keeps
+  it from drawing M1 over them.
+* The block's static drop exceeds the plan's own share of 1% per rail, so the
+  chip is left less than the 2% the plan gives it. The specification's 3% for
+  both together is met.
+* Timing, power and the static drop through the memories rest on typical-only
+  views derated by 10% and on assumed macro powers, so they are estimates.
+* The whole flow's time depends on the routing. On an outline 0.6 um larger
+  (run 07) it took 71 minutes instead of about eight.
+
+What the chip needs in order to place, connect, time, test and power the
+block is in the Posadas-CLB integration notes.
