@@ -215,12 +215,15 @@ result [expr {$gates > 0 && $gates >= $synthesized_gates}] clock_gates \
   "$gates clock gates in the layout, $synthesized_gates in the synthesized netlist"
 
 # Routing layers
-# Layers are read from the DEF's NETS section, wires and vias alike, so a via
-# stack to M8 counts even without a wire there.
+# Layers are read from the DEF's NETS section. A segment with two points is a
+# wire, and a via or a patch only reaches its layers, so pin access on M1
+# shows apart from the wires. A via stack to M8 counts even without a wire
+# there.
 set top_level [[[$db getTech] findLayer $top_signal_layer] getRoutingLevel]
 set def_file [open $::env(DEF)]
 set in_nets 0
 set layers [dict create]
+set wire_layers [dict create]
 set vias [dict create]
 while {[gets $def_file line] >= 0} {
   if {!$in_nets} {
@@ -228,8 +231,9 @@ while {[gets $def_file line] >= 0} {
     continue
   }
   if {[regexp {^END NETS} $line]} { break }
-  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)} $line] {
+  foreach {match layer rest} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)([^N]*)} $line] {
     dict set layers $layer 1
+    if {[regexp {\([^)]*\)\s*\([^)]*\)} $rest]} { dict set wire_layers $layer 1 }
   }
   foreach {match via} [regexp -all -inline {\)\s+([A-Za-z_][^\s()]*)} $line] {
     if {$via ni {NEW RECT VIRTUAL MASK}} { dict set vias $via 1 }
@@ -248,6 +252,8 @@ foreach via [dict keys $vias] {
 }
 set above {}
 set used {}
+set wired {}
+set reached {}
 foreach layer [lsort [dict keys $layers]] {
   set tech_layer [[$db getTech] findLayer $layer]
   if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
@@ -255,10 +261,11 @@ foreach layer [lsort [dict keys $layers]] {
     continue
   }
   lappend used $layer
+  if {[dict exists $wire_layers $layer]} { lappend wired $layer } else { lappend reached $layer }
   if {[$tech_layer getRoutingLevel] > $top_level} { lappend above $layer }
 }
 result [expr {$in_nets && [llength $used] > 0 && [llength $above] == 0}] signal_layers \
-  "signal wires on [join $used { }][expr {[llength $above] ? ", above $top_signal_layer: [join $above { }]" : ""}]"
+  "signal wires on [join $wired { }], vias and pin-access shapes only on [expr {[llength $reached] ? [join $reached { }] : "none"}][expr {[llength $above] ? ", above $top_signal_layer: [join $above { }]" : ""}]"
 
 # Clock skew and insertion delay, at SS and FF
 set openroad [info nameofexecutable]
