@@ -367,6 +367,58 @@ the clock of every entry that is not written. Each gate's enable
 includes its domain's reset, so that gated registers take their reset
 value.
 
+The datapath registers that load under an enable are gated as well, because a
+scan flop that is clocked while it holds its value still draws about 1 uW at
+1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Unit
+     - Registers
+     - Enable
+   * - ``u_match``
+     - stationary atom, its slot and member bit (76 flops a unit)
+     - first beat of a group
+   * - ``u_stream``
+     - next-cell descriptor
+     - range table answer
+   * - ``u_stream``
+     - current-cell descriptor
+     - shift to the next cell
+   * - ``u_stream``
+     - home-cell walk
+     - frame start or next home cell
+   * - ``u_stream``
+     - load walker
+     - load start or a load on the load lane
+   * - ``u_count``
+     - each scatter queue entry
+     - push into that entry
+   * - ``u_count``
+     - update stage (record, cell, bypass), last written word, walk word
+     - record accepted, update valid, walk read data valid
+   * - ``u_hash``
+     - each of the three stages
+     - stage takes a valid record
+   * - ``u_atom_in``
+     - skid entry
+     - head held with the skid empty
+   * - ``u_scatter``
+     - held record
+     - record taken
+
+The enable is latched before the clock edge, and the gate's flops sit behind
+its branch of the clock tree, so each enable comes from registers or a few
+gates, never from a long path such as the match unit's sum. The force-return
+bus has no enable and stays ungated. So do registers that load on almost every
+cycle (lane pipelines, bank addresses, pair credits, the stream walker and the
+input head register), the grid constants of the stream engine, which follow
+the active configuration every cycle, and groups of a few flops. The pair
+output's skid and output registers stay ungated too, because their enables come
+from the pick and from ``pair_ready``.
+
 Floorplan
 =========
 
@@ -423,7 +475,10 @@ which gave 46.05% starting utilization. Later RTL changes need a reason from a
 report, a review or a failing test, and the outline stays. The three-flop reset
 synchronizers and the frame start bit (run 07) took the standard cells to
 8,772 um², so the frozen outline now starts at 46.3%, and the floorplan no
-longer sizes the die from the netlist.
+longer sizes the die from the netlist. The clock gates on the datapath
+registers (see Clock gating) replaced their hold muxes and took 3,726 logic
+cells out, so the outline now starts at 45.1% with 8,400 um² of standard
+cells.
 
 Scan adds about 0.07 um² a flop after the floorplan, and buffers come on top
 (see Size), and the placed utilization will read higher than 46%. The

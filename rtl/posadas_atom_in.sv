@@ -6,6 +6,7 @@
 module posadas_atom_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        atom_valid,
   output logic        atom_ready,
   input  logic [63:0] atom_data,
@@ -33,6 +34,7 @@ module posadas_atom_in (
   logic        skid_scatter;
   logic        skid_valid_next;
   logic        pass_active_next;
+  logic        skid_clock;
 
   assign atom_ready = ready_q & rst_n;
   assign take = atom_valid & atom_ready;
@@ -75,11 +77,21 @@ module posadas_atom_in (
         out_scatter <= atom_scatter;
       end
     end
-    if (~head_load & ~skid_valid) begin
-      skid_data <= atom_data;
-      skid_last <= atom_last;
-      skid_scatter <= atom_scatter;
-    end
+  end
+
+  // skid entry, clocked only while the head is held
+  posadas_clock_gate u_skid_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (~head_load & ~skid_valid),
+    .test_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= atom_data;
+    skid_last <= atom_last;
+    skid_scatter <= atom_scatter;
   end
 
 endmodule

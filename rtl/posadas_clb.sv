@@ -124,6 +124,7 @@ module posadas_clb #(
   posadas_atom_in u_atom_in (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .atom_valid   (atom_valid),
     .atom_ready   (atom_ready),
     .atom_data    (atom_data),
@@ -142,6 +143,7 @@ module posadas_clb #(
   posadas_hash u_hash (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .cfg_n_x     (cfg_n_x),
     .cfg_n_y     (cfg_n_y),
     .cfg_n_z     (cfg_n_z),
@@ -183,6 +185,7 @@ module posadas_clb #(
   posadas_count u_count (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .frame_start    (frame_start),
     .apply_pending  (apply_pending),
@@ -244,6 +247,7 @@ module posadas_clb #(
   posadas_scatter u_scatter (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_valid        (sc_valid),
     .in_ready        (sc_ready),
     .in_data         (sc_data),
@@ -305,6 +309,7 @@ module posadas_clb #(
   ) u_stream (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .cfg_n_x           (cfg_n_x),
     .cfg_n_y           (cfg_n_y),
     .cfg_n_z           (cfg_n_z),

@@ -7,6 +7,7 @@
 module posadas_count (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   input  logic        frame_start,
   input  logic        apply_pending,
@@ -196,11 +197,27 @@ module posadas_count (
   assign sc_data = queue_data[queue_head];
   assign sc_slot = queue_slot[queue_head];
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_tail] <= update_data;
-      queue_slot[queue_tail] <= {half, update_field[9:0]};
+  // entries, each behind its own clock gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        entry_clock;
+    logic [63:0] stored_data;
+    logic [10:0] stored_slot;
+
+    posadas_clock_gate u_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .en      (queue_push && queue_tail == 2'(entry)),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored_data <= update_data;
+      stored_slot <= {half, update_field[9:0]};
     end
+
+    assign queue_data[entry] = stored_data;
+    assign queue_slot[entry] = stored_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -220,6 +237,9 @@ module posadas_count (
   end
 
   // update stage registers
+  logic accept_clock;
+  logic update_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
@@ -228,18 +248,33 @@ module posadas_count (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      update_cell <= in_cell;
-      update_data <= in_data;
-      update_scatter <= expect_scatter;
-      // The memory read meets the write of the record ahead on the same edge, so the
-      // word is taken from last_word when both records hit one word.
-      update_bypass <= update_valid & (in_cell[7:2] == update_cell[7:2]);
-    end
-    if (update_valid) begin
-      last_word <= update_written;
-    end
+  posadas_clock_gate u_accept_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (accept_clock)
+  );
+
+  posadas_clock_gate u_update_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (update_valid),
+    .test_en (scan_en),
+    .gclk    (update_clock)
+  );
+
+  always_ff @(posedge accept_clock) begin
+    update_cell <= in_cell;
+    update_data <= in_data;
+    update_scatter <= expect_scatter;
+    // The memory read meets the write of the record ahead on the same edge, so the
+    // word is taken from last_word when both records hit one word.
+    update_bypass <= update_valid & (in_cell[7:2] == update_cell[7:2]);
+  end
+
+  always_ff @(posedge update_clock) begin
+    last_word <= update_written;
   end
 
   // walk over the 64 words of the half
@@ -268,12 +303,24 @@ module posadas_count (
     end
     walk_data_word <= walk_read_word;
     walk_write_word <= walk_data_word;
-    if (walk_data_valid) begin
-      walk_word <= cm_rd_data;
-    end
     if (count_done) begin
       count_total <= pass_kept;
     end
+  end
+
+  // walk read data
+  logic walk_clock;
+
+  posadas_clock_gate u_walk_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (walk_data_valid),
+    .test_en (scan_en),
+    .gclk    (walk_clock)
+  );
+
+  always_ff @(posedge walk_clock) begin
+    walk_word <= cm_rd_data;
   end
 
   // frame and pass sequence

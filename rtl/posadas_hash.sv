@@ -5,6 +5,7 @@
 module posadas_hash (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  cfg_n_x,
   input  logic [7:0]  cfg_n_y,
   input  logic [7:0]  cfg_n_z,
@@ -39,6 +40,9 @@ module posadas_hash (
   logic [7:0]  row_index;
 
   logic        out_load;
+  logic        scale_clock;
+  logic        row_clock;
+  logic        out_clock;
 
   // only the top eight bits of each scaled coordinate are used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -78,40 +82,58 @@ module posadas_hash (
   assign product_y = in_data[35:18] * cfg_n_y;
   assign product_z = in_data[53:36] * cfg_n_z;
 
-  always_ff @(posedge clk) begin
-    if (scale_ready & in_valid) begin
-      scale_data <= in_data;
-      scale_last <= in_last;
-      scale_scatter <= in_scatter;
-      scale_x <= product_x[25:18];
-      scale_y <= product_y[25:18];
-      scale_z <= product_z[25:18];
-    end
+  posadas_clock_gate u_scale_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (scale_ready & in_valid),
+    .test_en (scan_en),
+    .gclk    (scale_clock)
+  );
+
+  always_ff @(posedge scale_clock) begin
+    scale_data <= in_data;
+    scale_last <= in_last;
+    scale_scatter <= in_scatter;
+    scale_x <= product_x[25:18];
+    scale_y <= product_y[25:18];
+    scale_z <= product_z[25:18];
   end
 
   // stage two, row within the grid
   assign plane_product = scale_z * cfg_n_y;
 
-  always_ff @(posedge clk) begin
-    if (row_ready & scale_valid) begin
-      row_data <= scale_data;
-      row_last <= scale_last;
-      row_scatter <= scale_scatter;
-      row_x <= scale_x;
-      row_index <= scale_y + plane_product;
-    end
+  posadas_clock_gate u_row_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (row_ready & scale_valid),
+    .test_en (scan_en),
+    .gclk    (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_data <= scale_data;
+    row_last <= scale_last;
+    row_scatter <= scale_scatter;
+    row_x <= scale_x;
+    row_index <= scale_y + plane_product;
   end
 
   // stage three, cell number
   assign cell_product = row_index * cfg_n_x;
 
-  always_ff @(posedge clk) begin
-    if (out_load & row_valid) begin
-      out_data <= row_data;
-      out_last <= row_last;
-      out_scatter <= row_scatter;
-      out_cell <= row_x + cell_product;
-    end
+  posadas_clock_gate u_out_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (out_load & row_valid),
+    .test_en (scan_en),
+    .gclk    (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= row_data;
+    out_last <= row_last;
+    out_scatter <= row_scatter;
+    out_cell <= row_x + cell_product;
   end
 
 endmodule

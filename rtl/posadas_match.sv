@@ -2,7 +2,8 @@
 // M0 takes the stationary atom from its register file port on the group's first beat and
 // holds it, and takes the streamed atom on every beat. M1 forms |s - t| per axis, M2 drops
 // the low 9 bits rounding up and saturating at 511, M3 squares, and M4 sums the squares and
-// compares with the threshold. Each stage has its own clock gate, enabled by the stage before.
+// compares with the threshold. Each stage has its own clock gate, enabled by the stage before,
+// and the stationary atom has one of its own that opens on the group's first beat.
 module posadas_match #(
   parameter int UNIT = 0
 ) (
@@ -55,13 +56,24 @@ module posadas_match #(
   logic [63:0] streamed_0;
   logic [10:0] streamed_slot_0;
   logic        home_0;
+  logic        stationary_clock;
+
+  // stationary atom, clocked on the group's first beat only
+  posadas_clock_gate u_stationary_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (beat_valid && beat_first),
+    .test_en (scan_en),
+    .gclk    (stationary_clock)
+  );
+
+  always_ff @(posedge stationary_clock) begin
+    stationary_0 <= stationary_atom;
+    stationary_slot_0 <= {beat_slot[10], beat_base + 10'(UNIT)};
+    member_0 <= beat_member;
+  end
 
   always_ff @(posedge stage_clock[0]) begin
-    if (beat_first) begin
-      stationary_0 <= stationary_atom;
-      stationary_slot_0 <= {beat_slot[10], beat_base + 10'(UNIT)};
-      member_0 <= beat_member;
-    end
     streamed_0 <= beat_atom;
     streamed_slot_0 <= beat_slot;
     home_0 <= beat_home;

@@ -3,6 +3,7 @@
 module posadas_scatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [63:0] in_data,
@@ -19,6 +20,7 @@ module posadas_scatter (
   logic [10:0] held_slot;
   logic        blocked;
   logic [7:0]  bank_select;
+  logic        held_clock;
 
   assign bank_select = 8'b1 << held_slot[2:0];
   assign blocked = |(bank_select & bank_busy);
@@ -40,11 +42,17 @@ module posadas_scatter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_ready & in_valid) begin
-      held_slot <= in_slot;
-      bank_wr_data <= in_data;
-    end
+  posadas_clock_gate u_held_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (in_ready & in_valid),
+    .test_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_slot <= in_slot;
+    bank_wr_data <= in_data;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module posadas_stream #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [7:0]                    cfg_n_x,
   input  logic [7:0]                    cfg_n_y,
   input  logic [7:0]                    cfg_n_z,
@@ -151,7 +152,17 @@ module posadas_stream #(
   end
 
   // home cell walk, x fastest
-  always_ff @(posedge clk) begin
+  logic home_clock;
+
+  posadas_clock_gate u_home_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (frame_open || next_cell),
+    .test_en (scan_en),
+    .gclk    (home_clock)
+  );
+
+  always_ff @(posedge home_clock) begin
     if (frame_open) begin
       home_cell <= first_home;
       home_x <= 8'd1;
@@ -184,32 +195,40 @@ module posadas_stream #(
   end
 
   // descriptor assembly
-  always_ff @(posedge clk) begin
-    if (answer_valid) begin
-      case (answer_step)
-        4'd0: next_low[0] <= rt_rd_end;
-        4'd1: begin
-          next_home_end <= rt_rd_end;
-          next_count <= rt_rd_end - next_low[0];
-        end
-        4'd2: begin
-          next_high[0] <= rt_rd_end;
-          next_single[0] <= next_low[0] + 11'd1 == rt_rd_end;
-        end
-        default: begin
-          for (int row = 1; row < 5; row++) begin
-            if (answer_step == 4'(2 * row + 1)) begin
-              next_low[row] <= rt_rd_end;
-            end
-            if (answer_step == 4'(2 * row + 2)) begin
-              next_high[row] <= rt_rd_end;
-              next_filled[row] <= next_low[row] != rt_rd_end;
-              next_single[row] <= next_low[row] + 11'd1 == rt_rd_end;
-            end
+  logic next_clock;
+
+  posadas_clock_gate u_next_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (answer_valid),
+    .test_en (scan_en),
+    .gclk    (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    case (answer_step)
+      4'd0: next_low[0] <= rt_rd_end;
+      4'd1: begin
+        next_home_end <= rt_rd_end;
+        next_count <= rt_rd_end - next_low[0];
+      end
+      4'd2: begin
+        next_high[0] <= rt_rd_end;
+        next_single[0] <= next_low[0] + 11'd1 == rt_rd_end;
+      end
+      default: begin
+        for (int row = 1; row < 5; row++) begin
+          if (answer_step == 4'(2 * row + 1)) begin
+            next_low[row] <= rt_rd_end;
+          end
+          if (answer_step == 4'(2 * row + 2)) begin
+            next_high[row] <= rt_rd_end;
+            next_filled[row] <= next_low[row] != rt_rd_end;
+            next_single[row] <= next_low[row] + 11'd1 == rt_rd_end;
           end
         end
-      endcase
-    end
+      end
+    endcase
   end
 
   // stream walker
@@ -288,15 +307,24 @@ module posadas_stream #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      cur_low <= next_low;
-      cur_high <= next_high;
-      cur_home_end <= next_home_end;
-      cur_count <= next_count;
-      cur_filled <= next_filled;
-      cur_single <= next_single;
-    end
+  // descriptor shift
+  logic current_clock;
+
+  posadas_clock_gate u_current_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (shift),
+    .test_en (scan_en),
+    .gclk    (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    cur_low <= next_low;
+    cur_high <= next_high;
+    cur_home_end <= next_home_end;
+    cur_count <= next_count;
+    cur_filled <= next_filled;
+    cur_single <= next_single;
   end
 
   always_ff @(posedge clk) begin
@@ -393,7 +421,18 @@ module posadas_stream #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A second load and the end of a group both come with load_a.
+  logic load_clock;
+
+  posadas_clock_gate u_load_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (load_start_cur || load_start_next || load_a),
+    .test_en (scan_en),
+    .gclk    (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
     if (load_start_cur || load_start_next) begin
       load_offset <= start_low;
       load_group_left <= start_count > UNITS ? SIZE_WIDTH'(MATCH_UNITS) : SIZE_WIDTH'(start_count);
