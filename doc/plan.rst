@@ -586,20 +586,139 @@ Pins
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 rails along the rows, M5 and M6 straps, M7 stitches, and
-M8 and M9 straps that carry the block's supply pins (``VDD``, ``VSS``). Each
-bank and the count memory has its supply only on M4 stripes. Each therefore
-gets a macro grid of dense M5 straps that meets the core's M6 straps. Signals
-stay on M1 to M7. Over the bank row the M6 straps take no more than a third of
-the tracks, to leave the bus its 256.
-
 The static drop is held to 3% of the supply on each rail (21 mV at 0.7 V), with
 3 mW for each bank and 4 mW for the count memory. Both powers are estimates.
-The macros draw 28 mW in all (about 40 mA a rail), 34 mA of it in the bank
-row. The standard-cell power comes from the workload run on the final netlist.
-Drops of the block and of the chip's grid add. The block therefore keeps to
-1% of each rail measured from its own M9 pins, and leaves 2% for the chip. The
+Drops of the block and of the chip's grid add, so the block keeps to 1% of each
+rail (7 mV) measured from its own M9 pins and leaves 2% for the chip. The
 integration notes give the split.
+
+Currents
+--------
+
+Sign-off adds the assumed powers to what the memories' Liberty views give on
+the workload, so a bank draws about 5.8 mW (8.3 mA a rail) on its 16.7 x 42 um
+and the count memory 9.5 mW (13.6 mA) on its 8.4 x 33.6 um. The count memory
+is the densest load in the block, about 48 uA/um², against 1.2 uA/um² on
+average over the logic. The logic draws about 22 mW (31 mA). The densest logic
+is where every flop toggles on every cycle: the force-return bus columns along
+the west and east edges, with the port buffers of ``fr_in`` and ``fr_out``,
+and the clock buffers in the channels of the bank row.
+
+Where release 1.0 lost its drop
+-------------------------------
+
+The grid of release 1.0 had M9 and M8 at 21.6 um, M7 stitches at 21.6 um and
+M5 and M6 at 5.4 um over the whole core. Its drop was 15.9 mV (VDD) and
+16.4 mV (VSS). ``scripts/ir_budget.py`` splits the drop along the current's
+path from the M9 pins, from sign-off's current and voltage tables:
+
+.. list-table:: Drop along the path on release 1.0, VDD, mV
+   :header-rows: 1
+
+   * - Part
+     - Count memory
+     - Bank
+     - Standard cell
+   * - M8
+     - 1.8
+     - 1.6
+     - 1.2
+   * - M7 stitches
+     - 0
+     - 0
+     - 3.2
+   * - M6 straps and their vias
+     - 10.1
+     - 6.6
+     - 1.5
+   * - M5 straps, their vias and the M2 to M5 stacks
+     - 5.9
+     - 1.2
+     - 1.0
+   * - M1 and M2 rails
+     -
+     -
+     - 2.7
+   * - memory M4 pins and their vias
+     - 1.1
+     - 0.7
+     -
+   * - total
+     - 18.8
+     - 10.1
+     - 9.7
+
+Two runs of wire took most of it. The memories' current ran along M6 for up
+to 10.8 um from the nearest M7 stitch, and the logic's current ran along the
+M7 stitches for up to 10.8 um between M8 straps. On VSS the worst cell was a
+``fr_out`` port buffer at the east edge, 4.4 um of rail from the last M5 strap,
+where rails, stacks and M5 took 7.8 mV of its 10 mV.
+
+Grid
+----
+
+The new grid shortens each of these runs and leaves the signal layers nearly
+as they were. Pitches below are those of one net, and VDD and VSS alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where and why
+   * - M9
+     - 1.6
+     - 10.8
+     - supply pins, 21 a net over the whole height; the pair nearest the
+       count memory is centred on it
+   * - M8
+     - 1.6
+     - 5.4
+     - power only; no M7 stitch runs more than 2.7 um to an M8 strap
+   * - M7 (logic)
+     - 0.288
+     - 10.8
+     - stitches from M8 to the M6 straps
+   * - M7 (memories)
+     - 0.288
+     - 4.32 (banks), 2.16 (count memory)
+     - stitches over the memory's own M5 straps, so the current drops
+       straight from M8 to M5 without running along M6
+   * - M6
+     - 0.288
+     - 5.4
+     - over the logic and the bank row, where the bus keeps its 256 tracks
+   * - M5 (logic)
+     - 0.12
+     - 5.4
+     - a second pair half a pitch away in the bus columns, so no rail there
+       runs more than 1.35 um to a strap
+   * - M5 (memories)
+     - 0.216
+     - 2.16
+     - across the memory's M4 pins
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+
+Each crossing gets the largest via array that fits its overlap. An M8 to M9
+crossing takes 196 cuts, an M7 to M8 crossing 84, an M6 to M7 crossing four
+wide cuts, an M5 to M6 crossing four wide cuts on a memory and two on the
+logic, and a memory's M4 pin two wide cuts at each M5 strap. At the worst
+crossing over the count memory an M5 to M6 array carries about 0.5 mA. The
+vias between M6 and M7 and between M8 and M9 keep the cut spacing that the DRC
+deck needs.
+
+Over the logic the straps take 9% of the M5 tracks, 14% of M6 and 7% of M7
+(release 1.0: 7%, 14% and 6%). Over the bank row they take 22%, 13% and 13%,
+and over the register file's region 7%, 15% and 7% (``scripts/grid_tracks.py``).
+An M5 pitch of 2.7 um over all the logic took the drop below 3.3 mV, but its
+via stacks cost M4 capacity and global routing overflowed beside the register
+file (run 15). An M6 grid of the count memory's own took the tracks at its pin
+edge, where global routing overflowed too, so the count memory takes its
+current from the core's M6 straps.
 
 Timing budgets at SS
 ====================

@@ -88,16 +88,25 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25.0
 
 # Power grid
+# Straps are {width spacing pitch offset} in um, the pitch being that of one
+# net. The sizes are derived in the plan's power grid section from the drop
+# budget of release 1.0.
 set rail_width 0.018
 set rail_pitch 0.54
-# M5 and M6 at 5.4 um: at 10.8 um the count memory read 4.5% of static drop
-# against the 3% limit. M7 at 10.8 um as well left an open net in the match band.
 set m5_strap {0.12 0.072 5.4 0.30}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.224 21.6 2.0}
-set m8_strap {1.6 1.0 21.6 3.0}
-set m9_strap {1.6 1.0 21.6 3.0}
-set macro_m5_strap {0.12 0.072 2.16 0.50}
+set m7_strap {0.288 0.352 10.8 2.0}
+set m8_strap {1.6 1.1 5.4 0.5}
+set m9_strap {1.6 3.8 10.8}
+
+# Memory grids: M5 over the M4 pins and M7 stitches on the same pitch and
+# offset, so that the current drops straight down from M8 through the core's
+# M6 straps. An M6 grid of its own over the count memory took the tracks at
+# its pin edge, where global routing overflowed.
+set banks_m5_strap {0.216 0.36 2.16 0.50}
+set banks_m7_strap {0.288 0.288 4.32 0.464}
+set count_m5_strap {0.216 0.36 2.16 0.50}
+set count_m7_strap {0.288 0.288 2.16 0.464}
 
 # The memory grids stop short of the row cut so that the last rail below a
 # macro still meets the core straps.

@@ -158,6 +158,16 @@ the standard-cell area without macros.
      - 0
      - 11,615
      - 14_release_signoff.rst, 14_signoff_excerpt.txt
+   * - 15 drop budget of release 1.0 and the first grid
+     - c1ffd50 and the grid of the record
+     - layout, sign-off power and ir
+     - +82.0 (flow)
+     - 0
+     - +6.9 (flow)
+     - 30
+     -
+     - 11,471
+     - 15_drop_budget_and_grid.rst
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

@@ -4,16 +4,20 @@
 usage: ir_budget.py IR_FOLDER DEF MACRO_LEF [MACRO_LEF ...] -- NET [NET ...]
 
 IR_FOLDER holds NET.current.csv, NET.voltage.csv and NET.tcl of one sign-off run,
-DEF is the layout that run read, and the LEFs give the memories' sizes. For the
-count memory, a bank and the standard cells, the path is followed from each
-supply node up to the M9 source, at each node along the segment that carries
-the most current, and the worst node of each kind is reported. A memory's nodes
-are its M4 pin nodes, and a standard cell's is its pin in the voltage table.
-Each segment's drop is its current times its resistance, and
-each segment's drop is its current times its resistance. The resistance comes from
-the segment's length and its wire's width in the DEF, or from the cut count of
-its via, with the layer figures that the ir check used. The sum is compared with
-the pin's drop in the voltage table, and a gap over 5% fails the script.
+DEF is the layout that run read, and the LEFs give the memories' sizes.
+
+Each segment's drop is its current times its resistance, which comes from its
+length and its wire's width in the DEF, or from its via's cut count, with the
+layer figures that the ir check used. The drop from M9 to a node is then the
+shortest path over these drops: along the current the drop only grows and no
+other path can be shorter, so that path is the one the current takes. The
+path is reported by part for the worst M4 pin node of the count memory and of
+the banks, and for the worst standard-cell pin.
+
+The voltage table gives a standard cell's drop at its own pin, and the path
+must agree with it within 10%. It gives one figure for each memory, which is
+not its worst node's, so that figure is printed beside the path but not
+compared.
 """
 
 import collections
@@ -37,10 +41,11 @@ PARTS = [
 ]
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 CUT_OF = {(LAYERS[i], LAYERS[i + 1]): "V%d" % (i + 1) for i in range(len(LAYERS) - 1)}
-TOLERANCE = 0.20
+TOLERANCE = 0.10
 MACRO_PIN_WIDTH = 0.096
 VIA_REACH = 1.7
 FOLLOWPIN_CUTS = 1
+RAIL_REACH = 0.5
 
 
 def read_ohms(path):
@@ -271,8 +276,18 @@ def main():
                     table[instance] = drop
                     continue
                 node = (row["Layer"], round(float(row["X location"]), 3), round(float(row["Y location"]), 3))
-                if node in came and ("standard cell" not in worst or drop > worst["standard cell"][2]):
+                if "standard cell" not in worst or drop > worst["standard cell"][2]:
                     worst["standard cell"] = (node, instance, drop)
+
+        # A pin that is not a node of the solver's mesh takes the nearest
+        # node on its rail.
+        if "standard cell" in worst and worst["standard cell"][0] not in came:
+            node, instance, drop = worst["standard cell"]
+            rail = [other for other in came if other[0] == node[0] and abs(other[2] - node[2]) < 1e-3]
+            if rail:
+                nearest = min(rail, key=lambda other: abs(other[1] - node[1]))
+                if abs(nearest[1] - node[1]) <= RAIL_REACH:
+                    worst["standard cell"] = (nearest, instance, drop)
         for instance, box in grid.boxes.items():
             kind = "count memory" if grid.macros[instance].startswith("fakeregfile") else "bank"
             for node in came:
@@ -306,7 +321,7 @@ def main():
             if kind in results:
                 parts, total, measured, instance, node = results[kind]
                 print("  %s: %s, node %s %.3f %.3f" % (kind, instance, *node))
-                if abs(total - measured) > TOLERANCE * measured:
+                if kind == "standard cell" and abs(total - measured) > TOLERANCE * measured:
                     print("ir_budget: the %s path sums to %.2f mV against %.2f mV in the table" % (kind, total, measured))
                     failed = True
         if grid.unresolved:
