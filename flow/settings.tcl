@@ -137,7 +137,11 @@ set clock_max_skew 30
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
-set setup_margin 0
+# Repair works on every path under the margin, not only on failing ones, so
+# the slack kept at SS does not depend on where placement happens to leave
+# the adders. 90 ps is the specification's 85 ps with room for the
+# difference between this extraction and sign-off's.
+set setup_margin 90
 set hold_margin 10
 
 # Routing
@@ -146,9 +150,9 @@ set antenna_iterations 5
 set route_rounds 3
 
 # ECO
-# A few picoseconds of hold margin cover the difference between this
-# extraction and sign-off's.
-set eco_hold_margin 5
+# Sign-off reads hold about a picosecond below this extraction (8.7 ps
+# against 9.7 ps on release 1.0), and the block keeps at least 8 ps.
+set eco_hold_margin 10
 
 # Final
 # Fill goes in after routing, so no decap: its M1 can break spacing to wires.

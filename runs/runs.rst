@@ -168,6 +168,16 @@ the standard-cell area without macros.
      -
      - 11,471
      - 15_drop_budget_and_grid.rst
+   * - 16 clock gates on the datapath, final grid, repair margins
+     - 1c60645
+     - layout, sign-off power, ir and drc
+     - +90.7 (flow)
+     - 0
+     - +10.2 (flow)
+     - 1
+     - 0
+     - 11,304
+     - 16_gating_and_grid.rst
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
