@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -sink_clustering_enable -repair_clock_nets
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_enable -repair_clock_nets
 
 # Leaves of a clock tree
 proc tree_leaves {net} {

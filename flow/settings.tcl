@@ -131,9 +131,16 @@ set place_pad_right 0
 set max_fanout 24
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# Leaves aim at 50 ps of slew at SS rather than the libraries' 33 ps, so that
+# smaller cells drive them, which cuts their internal power by about a third.
+# Much beyond 50 ps the skew outgrows clock_max_skew, and the register clock
+# slew at TT must stay under sign-off's 60 ps.
+set clock_max_slew 50
 set clock_max_skew 30
+# Every size from x3 to x12, so that each leaf gets a cell close to its load
+set clock_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5

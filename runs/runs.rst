@@ -178,6 +178,16 @@ the standard-cell area without macros.
      - 0
      - 11,304
      - 16_gating_and_grid.rst
+   * - 17 smaller leaf buffers in the clock tree
+     - see the record
+     - layout, sign-off power and ir
+     - +98.5 (flow)
+     - 0
+     - +10.2 (flow)
+     - 1 (route stage), 0 (ECO)
+     -
+     - 11,197
+     - 17_clock_tree_power.rst
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
