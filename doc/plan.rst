@@ -382,8 +382,8 @@ scan flop that is clocked while it holds its value still draws about 1 uW at
      - stationary atom, its slot and member bit (76 flops a unit)
      - first beat of a group
    * - ``u_stream``
-     - next-cell descriptor
-     - range table answer
+     - next-cell descriptor, built from eleven range table answers
+     - any answer; each field keeps its own select on the answer's step
    * - ``u_stream``
      - current-cell descriptor
      - shift to the next cell
@@ -392,7 +392,8 @@ scan flop that is clocked while it holds its value still draws about 1 uW at
      - frame start or next home cell
    * - ``u_stream``
      - load walker
-     - load start or a load on the load lane
+     - load start, or a load granted on the load lane (a bank clash with the
+       stream read holds the walker)
    * - ``u_count``
      - each scatter queue entry
      - push into that entry
@@ -417,7 +418,8 @@ cycle (lane pipelines, bank addresses, pair credits, the stream walker and the
 input head register), the grid constants of the stream engine, which follow
 the active configuration every cycle, and groups of a few flops. The pair
 output's skid and output registers stay ungated too, because their enables come
-from the pick and from ``pair_ready``.
+from the pick and from ``pair_ready``. The new gates take the core reset, and
+the snapshot register keeps its gate on the ring reset (design review L2).
 
 Floorplan
 =========
@@ -648,6 +650,10 @@ path from the M9 pins, from sign-off's current and voltage tables:
      - 10.1
      - 9.7
 
+The memory columns follow the path to the memory's worst M4 node. The voltage
+table gives one figure for each memory, which is lower (15.9 mV at the count
+memory), so the column sums read above it.
+
 Two runs of wire took most of it. The memories' current ran along M6 for up
 to 10.8 um from the nearest M7 stitch, and the logic's current ran along the
 M7 stitches for up to 10.8 um between M8 straps. On VSS the worst cell was a
@@ -692,8 +698,9 @@ as they were. Pitches below are those of one net, and VDD and VSS alternate.
    * - M5 (logic)
      - 0.12
      - 5.4
-     - a second pair half a pitch away in the bus columns, so no rail there
-       runs more than 1.35 um to a strap
+     - a second pair half a pitch away in the bus columns, so between straps
+       no rail there runs more than 1.35 um to one; the last pair lies 2.0 um
+       inside the east core edge and the first 0.3 um inside the west
    * - M5 (memories)
      - 0.216
      - 2.16
@@ -711,14 +718,39 @@ crossing over the count memory an M5 to M6 array carries about 0.5 mA. The
 vias between M6 and M7 and between M8 and M9 keep the cut spacing that the DRC
 deck needs.
 
-Over the logic the straps take 9% of the M5 tracks, 14% of M6 and 7% of M7
-(release 1.0: 7%, 14% and 6%). Over the bank row they take 22%, 13% and 13%,
-and over the register file's region 7%, 15% and 7% (``scripts/grid_tracks.py``).
+A strap takes its width and 0.072 um of spacing on each side, which the kit
+asks beside any wire wider than 0.025 um. Over the logic the straps then take
+12% of the M5 tracks, 16% of M6 and 8% of M7 (release 1.0: 10%, 16% and 7%).
+Over the bank row they take 27%, 16% and 16% (21%, 16% and 7%), which leaves
+about 550 of the 656 M6 tracks for the bus's 256. Over the register file's
+region they take 10%, 17% and 8%, as before except M7
+(``scripts/grid_tracks.py``).
 An M5 pitch of 2.7 um over all the logic took the drop below 3.3 mV, but its
 via stacks cost M4 capacity and global routing overflowed beside the register
 file (run 15). An M6 grid of the count memory's own took the tracks at its pin
 edge, where global routing overflowed too, so the count memory takes its
 current from the core's M6 straps.
+
+.. list-table:: Drop at the worst pins, release 1.0 and release 1.1 (run 17), mV
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.0
+     - Release 1.1
+     - Worst pin in release 1.1
+   * - ``VDD``
+     - 15.90
+     - 3.94
+     - count memory
+   * - ``VSS``
+     - 16.39
+     - 3.14
+     - ``fr_out`` port buffer at the east edge
+
+Sign-off takes every M9 strap as an ideal source along its whole length. The
+chip must therefore feed each strap along its length, and the drop along an
+M9 strap inside the outline belongs to the chip's share. The integration notes
+give the strap positions and the feed that keeps that drop small.
 
 Timing budgets at SS
 ====================
@@ -873,6 +905,11 @@ The first synthesis gave 49,199 logic cells at 8 units and 52,264 at 9, so 8
 was set. Clock-gating the entries of the range table and the pair FIFOs then
 took the count at 8 to 41,057, and a unit now costs about 2,200 cells, so the
 rule was applied again: 48,382 at 11 and 51,038 at 12. ``MATCH_UNITS`` is 12.
+
+The clock gates on the datapath registers of release 1.1 (see Clock gating)
+took out 3,726 cells, mostly hold muxes, so the block now synthesizes to
+48,061 logic cells, 3.9% under the target. ``MATCH_UNITS`` is already at its
+top of 12, and no logic is added to reach a size, so the count stays there.
 
 Throughput
 ==========

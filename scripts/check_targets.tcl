@@ -22,8 +22,8 @@ foreach name {DEF SPEF FLOORPLAN_DEF NETLIST SDC_FUNC} {
 
 # Bounds
 set slvt_share_limit 0.35
-set utilization_target 0.46
-set utilization_tolerance 0.005
+set freeze_utilization 0.4605
+set utilization_band {0.44 0.48}
 set outline_tolerance 0.01
 set top_signal_layer M7
 
@@ -141,8 +141,10 @@ result [expr {abs($ratio / $aspect_ratio - 1) <= $outline_tolerance}] outline \
     [expr {100 * $outline_tolerance}]]
 
 # Starting utilization
-# The floorplan sizes the core from the synthesized cells and the memories,
-# so the same sum is taken here over the floorplan's core.
+# The outline was sized at RTL freeze for 46% (46.05% with 51,030 logic cells)
+# and stays. RTL changes after the freeze move the starting utilization, which
+# must then stay in the floorplan's band on the frozen die. The sum is the
+# floorplan's own, synthesized cells and memories over the core.
 set floorplan_file [open $::env(FLOORPLAN_DEF)]
 set floorplan_die ""
 set floorplan_units 0
@@ -179,10 +181,14 @@ while {[gets $netlist_file line] >= 0} {
 close $netlist_file
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {$same_die && $cell_area > 0 && abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  utilization [format "%.2f%% at the floorplan (synthesized cells %.0f um2, memories %.0f um2, core %.0f um2)%s" \
-    [expr {100 * $utilization}] $cell_area $macro_area $core_area \
-    [expr {$same_die ? "" : ", but the floorplan's die differs from the final one"}]]
+lassign $frozen_die frozen_width frozen_height
+set frozen [expr {abs($die_width - $frozen_width) < 0.001 && abs($die_height - $frozen_height) < 0.001}]
+lassign $utilization_band low high
+result [expr {$same_die && $frozen && $cell_area > 0 && $utilization >= $low && $utilization <= $high}] \
+  utilization [format "%.2f%% at the floorplan (synthesized cells %.0f um2, memories %.0f um2, core %.0f um2), on the die frozen at %.2f%%%s%s" \
+    [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $freeze_utilization}] \
+    [expr {$same_die ? "" : ", but the floorplan's die differs from the final one"}] \
+    [expr {$frozen ? "" : ", but the die is not the frozen outline"}]]
 
 # Scan flops
 # Only the reset synchronizers keep plain flops, since their asynchronous

@@ -3,7 +3,8 @@
 
 usage: grid_tracks.py DEF MACRO_LEF [MACRO_LEF ...]
 
-A strap takes its own width and the layer's minimum spacing on each side.
+A strap takes its own width and, on each side, the spacing that the kit's
+spacing table asks beside a wire wider than 0.025 um (0.072 um on M5 to M7).
 The regions are the logic (the core less the bank row and the count memory),
 the bank row (from the west edge of bank 0 to the east edge of bank 7) and
 the register file's fence.
@@ -13,7 +14,7 @@ import re
 import sys
 
 LAYERS = ("M5", "M6", "M7")
-SPACING = 0.040
+SPACING = 0.072
 
 
 def overlap(box, other):
