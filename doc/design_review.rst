@@ -224,3 +224,79 @@ settled in the specification, and each now has a directed test.
        the outputs hold through edges 1 and 2 of a reset and fall right after
        edge 2, and count the transfers taken at those edges. Sign-off's
        output timing covers the paths to both ports
+
+Review of the power grid and the datapath clock gates
+=====================================================
+
+The grid designed from the drop budget and the new clock gates of release 1.1
+were reviewed from the requirements and the plan alone, and six faults were
+shown. The resistances and currents of the plan were recomputed, and the via
+arrays, the strap count, the reset and scan behaviour of the gates and the
+timing budgets were worked through without finding others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 32 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - Sign-off takes each M9 strap as an ideal source along its length. A
+       chip that feeds the straps only at the north and south edges leaves
+       36 ohm of M9 in series, about 21 mV at mid-height on a strap carrying
+       4.7 mA and about 40 mV on the strap over the count memory.
+     - The plan and the integration notes state the strap positions and ask
+       the chip to feed every strap along its length through Pad straps and
+       V9 arrays no more than 20 um apart, with the drop along M9 inside the
+       outline counted in the chip's share.
+     - integration notes, power section; the positions are those of the
+       committed LEF, which sign-off compares with each build
+   * - G2
+     - medium
+     - Read as written, "every gate's enable includes its domain's reset"
+       would put the core reset on the snapshot register's gate, which
+       reopens L2.
+     - The plan says that the snapshot gate keeps the ring reset. The new
+       gates all take the core reset, and none is on the snapshot or
+       transfer registers.
+     - the ``ring_reset`` and ``core_reset`` bench runs, unchanged
+   * - G3
+     - medium
+     - The gates take 3,726 cells out, leaving 48,061 logic cells and 45.1%
+       starting utilization, and the plan still gave 51,030.
+     - Size and RTL freeze give the new figures. The outline stays frozen,
+       and ``MATCH_UNITS`` is at its top, so nothing is added.
+     - check-layout and check-targets hold the utilization to 44% to 48% on
+       the frozen die
+   * - G4
+     - low
+     - The release 1.0 budget's memory columns sum above the voltage table's
+       15.9 mV, and the plan gave no figure for the new grid.
+     - The plan says that the columns follow the worst node's path while the
+       table gives one lower figure a memory, and gives the measured drop of
+       release 1.1 beside release 1.0.
+     - runs 15 to 17
+   * - G5
+     - low
+     - Track shares counted 0.04 um of spacing beside each strap, where the
+       kit asks 0.072 um beside any wire over 0.025 um wide.
+     - ``scripts/grid_tracks.py`` uses 0.072 um, and the plan's shares are
+       recomputed (M6 over the bank row leaves about 550 tracks for the
+       bus's 256).
+     - run 17
+   * - G6
+     - low
+     - Without hold muxes the enable alone keeps a value. "A load on the
+       load lane" would move the walker past a load that lost its bank to the
+       stream read, and one gate on the eleven-answer descriptor would write
+       every field at every answer.
+     - The plan states that the walker moves on a granted load only and that
+       each descriptor field keeps its select on the answer's step, as the
+       RTL does.
+     - the locked bench against the reference model, which passes; how
+       often a load loses its bank to the stream read in its runs was not
+       counted

@@ -105,3 +105,9 @@ reason = "phase holds one of the nine codes of phase_t from reset on, and no inp
 
 [power]
 workload = "test=workload"
+
+# Goals of the project's own
+# The specification gives the block 1% of each rail and the chip 2%.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
