@@ -188,6 +188,16 @@ the standard-cell area without macros.
      -
      - 11,197
      - 17_clock_tree_power.rst
+   * - 18 whole sign-off of release 1.1's layout, figures recorded
+     - ab0ec53
+     - GDS, SIGNOFF PASS, check-layout failed on the CI placement
+     - +106.9
+     - 0
+     - +9.4
+     - 1 (route stage), 0 (ECO)
+     - 0
+     - 11,197
+     - 18_whole_signoff.rst, 18_signoff_excerpt.txt
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
