@@ -9,10 +9,9 @@ straight through the block from west to east, so copies placed in a row abut
 bus to bus. What the block does at its ports is given in the interface
 specification, and how it is built in the Posadas-CLB specification.
 
-The layout and every view below were built in run 12, and the figures we
-measured on them name that run. Power comes from run 13, which recorded the
-sign-off figures of this layout, and the static drop from run 14, the whole
-release sign-off of a clean checkout, which rebuilt the same layout.
+The layout and every view below were built in run 18, the whole sign-off of
+release 1.1's layout, and every figure we measured on them names that run,
+power and static drop included.
 
 Hand-off views
 ==============
@@ -65,16 +64,16 @@ Edge   Ports                                               Layer  Along the edge
 =====  ==================================================  =====  ================================
 north  ``atom_valid``, ``atom_scatter``, ``atom_ready``,   M5     x 90.540 to 96.972
        ``atom_last``, ``atom_data[63:0]`` (68 pins)
-north  ``clk``                                             M5     x 111.468
-north  ``rst_n``                                           M5     x 117.612
-north  ``scan_en``, then ``scan_in[29:0]``                 M5     x 125.388, then 126.444 to 129.228
-north  ``ring_rst_n``                                      M5     x 148.236
-north  ``ring_clk``, ``ring_in[47:0]`` and                 M5     x 151.884 to 164.844
+north  ``clk``                                             M5     x 111.756
+north  ``rst_n``                                           M5     x 115.788
+north  ``scan_en``, then ``scan_in[29:0]``                 M5     x 121.932, then 126.444 to 129.228
+north  ``ring_rst_n``                                      M5     x 138.636
+north  ``ring_clk``, ``ring_in[47:0]`` and                 M5     x 141.228 to 154.956
        ``ring_out[47:0]`` interleaved
 south  ``pair_data[43:0]``, ``pair_last``,                 M5     x 69.324 to 73.932
        ``pair_mask[1:0]``, ``pair_ready``, ``pair_valid``
        (49 pins)
-south  ``scan_out[29:0]``                                  M5     x 158.796 to 161.580
+south  ``scan_out[29:0]``                                  M5     x 144.684 to 147.468
 west   ``fr_in[255:0]``                                    M6     y 62.736 to 95.376
 east   ``fr_out[255:0]``                                   M6     y 62.736 to 95.376
 =====  ==================================================  =====  ================================
@@ -86,22 +85,28 @@ for bit when the two abut at the same y.
 
 The LEF obstructs every metal layer, M1 to M9, over the whole block. The chip
 can route nothing across the block, and it reaches the block's supply only at
-the M8 and M9 pin shapes, from above.
+the M9 pin shapes, from above.
 
-=======  ===============  ======  ==========  ==========  ===================  =================
-Net      Layer            Straps  Width (um)  Pitch (um)  Centres (um)         Extent (um)
-=======  ===============  ======  ==========  ==========  ===================  =================
-``VDD``  M9, vertical     11      1.6         21.6        x = 7.76 + 21.6·k    y 2.151 to 142.029
-``VSS``  M9, vertical     11      1.6         21.6        x = 5.16 + 21.6·k    y 2.151 to 142.029
-``VDD``  M8, horizontal   7       1.6         21.6        y = 7.76 + 21.6·k    x 2.160 to 228.744
-``VSS``  M8, horizontal   7       1.6         21.6        y = 5.16 + 21.6·k    x 2.160 to 228.744
-=======  ===============  ======  ==========  ==========  ===================  =================
+=======  ===============  ======  ==========  ==========  =====================  =================
+Net      Layer            Straps  Width (um)  Pitch (um)  Centres (um)           Extent (um)
+=======  ===============  ======  ==========  ==========  =====================  =================
+``VDD``  M9, vertical     21      1.6         10.8        x = 7.106 + 10.8·k     y 2.151 to 142.029
+``VSS``  M9, vertical     21      1.6         10.8        x = 12.506 + 10.8·k    y 1.860 to 142.029
+=======  ===============  ======  ==========  ==========  =====================  =================
 
-The M8 straps are joined to the M9 straps inside the block, so the chip feeds
-the 22 M9 straps. It should drop vias along the whole length of every one,
-because sign-off takes every M9 shape as an ideal supply for the block's own
-drop, and straps fed only at their ends add a drop that this figure leaves
-out.
+The M8 straps (1.6 um at 5.4 um a net) lie under the M9 straps inside the
+block and are not pins. The pair at k = 8 (VDD at x = 93.506, VSS at 98.906)
+lies over the count memory, which draws the most current for its area.
+
+Sign-off measures the block's drop with every M9 strap as an ideal source
+along its whole length, so the chip must feed each strap along its length.
+An M9 strap is 0.25 ohm/um, and one fed only at its ends adds about 21 mV at
+mid-height on a strap carrying 4.7 mA, and about 40 mV on the strap over the
+count memory, more than the whole 3%. Run Pad-layer straps across the block
+no more than 20 um apart, with a V9 array at every crossing of a strap of the
+same net. The drop along M9 between those crossings then stays under about
+0.4 mV on most straps and 2.9 mV on the one over the count memory, and it
+belongs to the chip's share, on top of the block's own.
 
 Clocks
 ======
@@ -115,22 +120,22 @@ earliest and latest clock pin inside, for the rising edge. The table gives
 them with the pin driven by a BUFx4, as the block's own constraints assume,
 beside the mean over the registers measured on the layout without derate
 (16,931 registers on ``clk`` and 292 on ``ring_clk``). Delays are in ps, all
-from run 12.
+from run 18.
 
 ============  ======  ========  ======  ========  ===============  ===============
 Clock         Corner  Earliest  Latest  Midpoint  Registers' mean  Pin capacitance
 ============  ======  ========  ======  ========  ===============  ===============
-``clk``       SS      221.9     272.3   247.1     246.1            12.1 to 12.4 fF
-``clk``       FF      131.7     164.6   148.1     141.6            12.3 to 12.6 fF
-``ring_clk``  SS      116.3     138.2   127.3     130.5            3.8 to 4.2 fF
-``ring_clk``  FF      67.7      83.0    75.4      76.4             4.1 to 4.4 fF
+``clk``       SS      218.5     263.3   240.9     239.5            14.0 to 14.3 fF
+``clk``       FF      126.1     155.8   141.0     135.8            14.3 to 14.6 fF
+``ring_clk``  SS      124.7     141.3   133.0     133.7            5.6 to 5.9 fF
+``ring_clk``  FF      72.7      82.9    77.8      77.1             5.8 to 6.1 fF
 ============  ======  ========  ======  ========  ===============  ===============
 
 The chip treats each clock pin as a sink with a fixed insertion delay and
 balances its tree so that the block's registers take each edge with the
 neighbours' registers. We recommend balancing to the registers' mean, because
 the port budgets count from it. The models give no mean, so ``make
-check-model`` takes the midpoint instead. The two differ by at most 6.5 ps
+check-model`` takes the midpoint instead. The two differ by at most 5.2 ps
 (``clk`` at FF), which moves the margins below by no more than that.
 
 Port budgets
@@ -140,8 +145,8 @@ Each port budget gives the neighbour a share of the cycle outside the block,
 counted from the mean clock arrival at the block's registers, and the chip's
 skew between a neighbour's registers and the block's comes out of that share.
 The functional constraints refer the budgets to the clock pin of a register
-near that mean (``u_srf.g_entry[3].stored[18]`` on ``clk``,
-``u_ring.status_copy[115]`` on ``ring_clk``).
+near that mean (``u_match[0].u_unit.keep_2`` on ``clk``,
+``u_ring.status_copy[30]`` on ``ring_clk``).
 
 ==============================  ==========================  =========================
 Interface                       Outside the block, at most  Outside the block, at least
@@ -157,26 +162,26 @@ scan ports, shift mode          4.0 ns of 10 ns             0 ps
 ``make check-model`` puts the neighbours' side of each budget around the
 timing models, one corner a session, with 30 ps of setup and 10 ps of hold
 uncertainty on ``clk``, 300 ps of setup uncertainty on ``ring_clk`` and 5% OCV
-on the insertion delay. Run 12 gave the worst slack below, in ps. No port
+on the insertion delay. Run 18 gave the worst slack below, in ps. No port
 group's path passes through an SRAM, so none of these figures rests on the
 memories' views.
 
 ========  =====  ========  =======  ========  =======
 Group     Ports  SS setup  SS hold  FF setup  FF hold
 ========  =====  ========  =======  ========  =======
-atom in   68     +173.5    +61.6    +345.7    +27.0
-pair out  49     +145.1    +56.6    +301.1    +26.6
-bus in    256    +348.3    +47.7    +454.8    +19.1
-bus out   256    +283.2    +84.2    +424.9    +37.4
-ring in   48     +5,035.0  +36.7    +5,343.6  +11.8
-ring out  48     +5,500.3  +82.2    +5,604.5  +35.2
-scan      60     +187.9    +47.5    +316.5    +21.2
+atom in   68     +160.4    +59.1    +325.3    +26.0
+pair out  49     +183.6    +60.9    +304.5    +33.1
+bus in    256    +336.4    +47.0    +452.4    +17.8
+bus out   256    +289.4    +75.9    +427.1    +35.4
+ring in   48     +5,010.5  +42.1    +5,331.0  +13.6
+ring out  48     +5,472.2  +80.8    +5,588.8  +37.2
+scan      60     +197.7    +51.3    +327.4    +19.4
 ========  =====  ========  =======  ========  =======
 
 The hold margins at FF are what the chip may leave as clock skew between a
 neighbour and the block when the neighbour's path is 0 ps. A copy of the SS
 model with the setup arc of ``pair_ready`` made 400 ps slower fails the check
-in the pair output group at -230.0 ps (``make check-model-bad``, run 12).
+in the pair output group at -216.4 ps (``make check-model-bad``, run 18).
 
 Force-return bus
 ================
@@ -185,30 +190,31 @@ The bus passes through two register stages on ``clk``
 (``u_fr.first_stage`` and ``u_fr.fr_out``), so ``fr_out`` equals ``fr_in``
 two cycles later. It has no reset and no enable, keeps running through either
 reset and holds unknown values for the first two cycles after power-up. The
-first stage is placed in a column west of bank 0 (x 7.290 to 21.708 um) and
-the second in a column east of bank 7 (x 209.196 to 228.474 um), both level
-with the bank row (y 58.050 to 99.900 um). The long run over the banks therefore lies between
-the two stages, and each port sees only the short hop to its column.
+first stage is placed in a column west of bank 0 (x 5.886 to 21.708 um) and
+the second in a column east of bank 7 (x 209.196 to 228.258 um), both level
+with the bank row (y 58.050 to 99.900 um). The long run over the banks
+therefore lies between the two stages, and each port sees only the short hop
+to its column.
 
 The timing models give the figures below for the worst bit, with the pins
-driven by a BUFx4 and each output loaded with 10 fF (run 12). The first two
+driven by a BUFx4 and each output loaded with 10 fF (run 18). The first two
 columns count from the edge at the block's ``clk`` pin, as the Liberty does.
 The last two count from the registers' edge with the tree balanced to the
-registers' mean, which is the pin's edge plus 246.1 ps (SS) or 141.6 ps (FF).
+registers' mean, which is the pin's edge plus 239.5 ps (SS) or 135.8 ps (FF).
 A negative setup lets the data arrive after the edge, and a negative hold lets
 it change before the edge.
 
 ====================================  =======  =======  =============  =============
 Figure (ps)                           SS, pin  FF, pin  SS, registers  FF, registers
 ====================================  =======  =======  =============  =============
-``fr_in`` setup, before the edge      -41.9    -42.3    204.2          99.3
-``fr_in`` hold, after the edge        180.4    113.4    -65.8          -28.1
-``fr_out`` clock to output, latest    496.7    272.2    250.6          130.6
-``fr_out`` clock to output, earliest  372.3    213.6    126.1          72.0
+``fr_in`` setup, before the edge      -25.7    -33.5    213.8          102.3
+``fr_in`` hold, after the edge        175.9    108.5    -63.7          -27.3
+``fr_out`` clock to output, latest    485.2    263.7    245.7          127.9
+``fr_out`` clock to output, earliest  356.7    203.6    117.1          67.9
 ====================================  =======  =======  =============  =============
 
 Take the west side at SS as an example. A neighbour that launches at the
-registers' edge must deliver ``fr_in`` by 1,000 − 204.2 = 795.8 ps, less the
+registers' edge must deliver ``fr_in`` by 1,000 − 213.8 = 786.2 ps, less the
 30 ps of setup uncertainty, and the budget only asks it to be there by 400 ps.
 The bus groups of ``make check-model`` give the margins with OCV and
 uncertainty counted.
@@ -279,11 +285,11 @@ netlist and the chain order from ``scan_chains.txt``.
 
 Shift runs both clocks at 10 ns with ``scan_en`` high, and the longest chain
 loads in 584 cycles (5.84 us). ``scan_en`` drives the scan enable of every
-flop and the test enable of all 343 clock gates through a buffer tree inside
+flop and the test enable of all 371 clock gates through a buffer tree inside
 the block, and it must be held low in functional mode. The constraints fix it
 by case analysis in both modes, so no path from it is timed and the models
-hold no arc for it. Driven by a BUFx4, it reaches the last of its 17,557 pins
-1,858.5 ps after the block's pin at SS, without derate (run 12). The tester
+hold no arc for it. Driven by a BUFx4, it reaches the last of its 17,585 pins
+1,964.3 ps after the block's pin at SS, without derate (run 18). The tester
 must change it at least that long, plus the flops' setup, before the next
 edge of either clock. No capture at 1.0 GHz right after ``scan_en`` falls is
 constrained.
@@ -291,24 +297,28 @@ constrained.
 Power and static drop
 =====================
 
-Power on the workload run is 81.3 mW at TT (run 13).
+Power on the workload run is 77.6 mW at TT (run 18): 56.3 mW in the memories
+(their Liberty figures with 3 mW a bank and 4 mW for the count memory added)
+and 21.3 mW of logic, of which the clock network takes 5.1 mW, the flops
+10.2 mW and the other cells 6.0 mW. Release 1.0 drew 81.3 mW, with 25.0 mW of
+logic.
 
 The static drop limit is 3% of the supply on each rail (21 mV at 0.7 V),
 counted from the bumps to the cells. The drops of the chip's grid and of the
-block add, so the chip is left 3% less the block's own drop.
+block add. The plan gives the block 1% of each rail from its own M9 pins and
+the chip 2% from the bumps to those pins, the drop along the M9 straps
+included.
 
-=======  ================================  =======================================
-Rail     Block, from its M9 pins (run 14)  Left for the chip, bumps to the M9 pins
-=======  ================================  =======================================
-``VDD``  2.27% (15.9 mV)                   0.73%
-``VSS``  2.34% (16.4 mV)                   0.66%
-=======  ================================  =======================================
+=======  ================================  ===============  =======================================
+Rail     Block, from its M9 pins (run 18)  Block's share    Left for the chip, bumps to the M9 pins
+=======  ================================  ===============  =======================================
+``VDD``  0.56% (3.9 mV)                    1% (7 mV)        2.44%
+``VSS``  0.45% (3.1 mV)                    1% (7 mV)        2.55%
+=======  ================================  ===============  =======================================
 
-The worst drop on both rails is at the count memory, whose assumed 4 mW comes
-in through its own M4 stripes and macro grid. The plan gives the block 1% of
-each rail and the chip 2%, and the block misses its share, so the chip must
-keep its own grid's drop under the figures above. Feed every M9 strap, as
-described under Abstract.
+The worst VDD drop is at the count memory and the worst VSS drop at the
+``fr_out`` port buffers at the east edge. The chip should still plan for its
+2%, since the memory powers are assumed.
 
 Estimates and unchecked items
 =============================
@@ -324,8 +334,8 @@ These figures are estimates:
 * the registers' mean and the bus figures counted from it, because the mean
   comes from the layout without derate and not from the models.
 
-Sign-off draws 72 of the die's 360 windows for its DRC deck on each run.
-Twelve further draws (run 12) and the release run's own (run 14) covered 253
-windows, which hold 98.5% of the logic cells, all clean. The other 107
-windows were never checked, and 65 of them hold no logic cell. DRC and LVS take the memories as their LEF
-pins, which the chip's own checks must cover with the memories' layout.
+Sign-off draws 72 of the die's 360 windows for its DRC deck on each run, and
+its own draw in run 18 found no marker beyond the stock classes. Further draws
+with other seeds on the same layout are in run 20. DRC and LVS take the
+memories as their LEF pins, which the chip's own checks must cover with the
+memories' layout.

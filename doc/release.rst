@@ -1,16 +1,70 @@
-=============================
-Posadas-CLB 1.0 release note
-=============================
+=========================
+Posadas-CLB release note
+=========================
 
-Posadas-CLB 1.0 is the cell-list binner of the molecular-dynamics node chip,
+Posadas-CLB is the cell-list binner of the molecular-dynamics node chip,
 one of four identical copies, as a flat hard macro in ASAP7 at 1.0 GHz. It
 bins each frame of atoms into eight cell-memory banks, streams the half shell
 of every home cell past twelve match units and sends the passing pairs on a
 two-lane pair link. A 256-bit force-return bus crosses it through two register
 stages, and a register ring on its own clock carries configuration and status.
 
+Release 1.1
+===========
+
+Release 1.1 keeps the function, outline, pin sides and bus pins of release
+1.0 and changes how the block draws its power. Release 1.0 stays reproducible from
+its commit, ef0c43b.
+
+* The power grid is designed from a budget of release 1.0's drop, split
+  along the supply path. M9 carries 21 supply pins a net at 10.8 um, M8 is at
+  5.4 um, M7 stitches are at 10.8 um over the logic, each memory gets M5
+  straps and M7 stitches on one pitch over its M4 pins, and the bus columns
+  get a second M5 pair. The static drop from the M9 pins is 0.56% on ``VDD``
+  and 0.45% on ``VSS``, within the block's own 1% share, against 2.27% and
+  2.34% before.
+* 28 clock gates on datapath registers that load under an enable, in the
+  match units, stream engine, count unit, hasher, input skid and scatter
+  unit. They took 3,726 cells out, so the block synthesizes to 48,061 logic
+  cells and starts at 45.1% utilization on the frozen outline.
+* The clock tree sizes its leaves for 50 ps of slew with every buffer from x3
+  to x12.
+* Logic power on the workload is 21.3 mW against 25.0 mW (-15.0%), and the
+  whole block draws 77.6 mW at TT.
+* Repair keeps 90 ps of setup slack in the flow and the ECO 10 ps of hold.
+  Setup at SS is +106.9 ps and hold at FF +9.4 ps.
+
+The LEF's supply pins changed, and the pin placer moved the clock, reset,
+scan and ring pins along their edges within their spans, so the chip must take
+the new abstract and feed every M9 strap along its length, as the
+integration notes describe.
+
+Sign-off of release 1.1
+-----------------------
+
+===  =====================================================  ==========================================
+Run  What                                                   Result
+===  =====================================================  ==========================================
+15   drop budget of release 1.0, first grid                 0.47% and 0.45%, but global routing
+                                                            overflowed beside the register file
+16   clock gates on the datapath, final grid, repair        logic 22.08 mW, drop 0.61% and 0.45%
+     margins
+17   smaller leaf buffers in the clock tree                 logic 21.30 mW, drop 0.56% and 0.45%
+18   whole sign-off of the layout, figures recorded         SIGNOFF PASS, 29 checks; check-layout
+                                                            failed on the CI placement, then fixed
+19   ``make signoff SIGNOFF_FLAGS=--release`` from a clean  RUN19_RESULT
+     checkout of commit 3a42327
+20   DRC seeds 1 to 12 on the layout                        RUN20_RESULT
+===  =====================================================  ==========================================
+
+The run records hold each run's reports and figures, and the README holds the
+table of targets against measured figures.
+
+Release 1.0
+===========
+
 Contents
-========
+--------
 
 ======================  ==============================  ==============================================
 Part                    Where                           Notes
@@ -41,7 +95,7 @@ specification draws them. The committed views and the timing model check are
 new since run 11.
 
 Sign-off
-========
+--------
 
 ===  =====================================================  ==========================================
 Run  What                                                   Result
@@ -61,7 +115,7 @@ targets against measured figures, and the run records hold each run's
 reports.
 
 Rebuilding
-==========
+----------
 
 Everything is built from a checkout and the installed tools.
 
@@ -80,7 +134,7 @@ Command                    What it does
 =========================  ===================================================================
 
 Known weaknesses
-================
+----------------
 
 This list is as of this release.
 
