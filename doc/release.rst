@@ -52,8 +52,8 @@ Run  What                                                   Result
 17   smaller leaf buffers in the clock tree                 logic 21.30 mW, drop 0.56% and 0.45%
 18   whole sign-off of the layout, figures recorded         SIGNOFF PASS, 29 checks; check-layout
                                                             failed on the CI placement, then fixed
-19   ``make signoff SIGNOFF_FLAGS=--release`` from a clean  RUN19_RESULT
-     checkout of commit 3a42327
+19   ``make signoff SIGNOFF_FLAGS=--release`` from a clean  SIGNOFF PASS, 30 checks, and every
+     checkout of commit 3a42327                             project check passes (46 min 36 s)
 20   DRC seeds 1 to 12 on the layout                        RUN20_RESULT
 ===  =====================================================  ==========================================
 

@@ -169,7 +169,7 @@ the standard-cell area without macros.
      - 11,471
      - 15_drop_budget_and_grid.rst
    * - 16 clock gates on the datapath, final grid, repair margins
-     - 1c60645
+     - 543270a
      - layout, sign-off power, ir and drc
      - +90.7 (flow)
      - 0
@@ -179,7 +179,7 @@ the standard-cell area without macros.
      - 11,304
      - 16_gating_and_grid.rst
    * - 17 smaller leaf buffers in the clock tree
-     - see the record
+     - 8f70337
      - layout, sign-off power and ir
      - +98.5 (flow)
      - 0
@@ -198,6 +198,16 @@ the standard-cell area without macros.
      - 0
      - 11,197
      - 18_whole_signoff.rst, 18_signoff_excerpt.txt
+   * - 19 release sign-off, make signoff from a clean checkout
+     - 3a42327
+     - GDS, SIGNOFF PASS under the release bars, project checks pass
+     - +106.9
+     - 0
+     - +9.4
+     - 1 (route stage), 0 (ECO)
+     - 0
+     - 11,197
+     - 19_release_signoff.rst, 19_signoff_excerpt.txt
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

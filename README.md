@@ -11,35 +11,35 @@ hard macro in ASAP7 at 1.0 GHz with nine SRAM macros.
 
 ![Layout of the routed block](runs/layout.png)
 
-**Release 1.1.** The design of release 1.1 is commit 3a42327. `make signoff` on that layout (run 18, commit ab0ec53, the same layout) gave SIGNOFF PASS with 29 checks, and the release sign-off of a clean checkout is run 19 in [runs/](runs/runs.rst). [signoff/pending](signoff/pending) is empty. Release 1.1 brings the block's static drop within its own 1% share of each rail and takes logic power on the workload down by 15%. Release 1.0 stays reproducible from commit ef0c43b. The release note is [doc/release.rst](doc/release.rst), and chip integration is described in [doc/integration.rst](doc/integration.rst).
+**Release 1.1, commit 3a42327.** `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit, with an empty build folder (run 19 in [runs/](runs/runs.rst)), rebuilt the block to GDS and its hand-off views, gave SIGNOFF PASS with 30 checks under the release bars, and passed the project's own checks (check-layout, check-targets, scan-shift, reset-x, check-model, check-model-bad). [signoff/pending](signoff/pending) is empty. Release 1.1 brings the block's static drop within its own 1% share of each rail and takes logic power on the workload down by 15%. Release 1.0 stays reproducible from commit ef0c43b. The release note is [doc/release.rst](doc/release.rst), and chip integration is described in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and measured results
 
-Figures are from run 18 (the whole sign-off and project checks of release
-1.1's layout, commit ab0ec53; check-layout from the same layout at commit
-3a42327) unless the row names another run.
+Figures are from run 19 (the release sign-off of commit 3a42327) unless the
+row names run 18 (the whole sign-off that recorded the figures, commit
+ab0ec53, the same layout).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +106.9 ps (func SS) | run 18, sign-off slack |
-| hold | met at FF, 10 ps uncertainty | +9.4 ps (func and shift, FF) | run 18, sign-off slack |
-| ring clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in both modes; crossings bounded by one core period | run 18, sign-off slack and crossings |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | run 18, sign-off slack |
-| scan and clock gating | full scan, gating throughout | 17,214 scan flops in 30 chains; 371 clock gates; shift simulation through every chain passes | run 18, check-targets and scan-shift |
-| port budgets | atom 450 ps, pair 500 ps, bus 400 ps in and out, ring 4.0 ns | held by the SDC; through the SS and FF timing models every port group has positive setup and hold slack (worst +160.4 ps setup at SS, +13.6 ps hold at FF) | run 18, sign-off sdc and clocks, check-model |
-| outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | die 230.904 x 144.180 um (1.601:1, 33,292 um2), frozen at 46.05%; 45.1% starting utilization since the clock gates of release 1.1 | run 18, sign-off goals and check-targets |
-| edges | bus west and east, atom and ring north, pairs south | as specified; `fr_in[k]` and `fr_out[k]` on the same M6 track | run 18, check-layout at commit 3a42327 |
-| layers | signals M1 to M7, power on M8 and M9 | signal wires on M2 to M7 (M1 only inside the pins' vias), no net above M7; supply pins on M9 | run 18, sign-off routing and check-targets |
-| Vt mix | SLVT at most 35% of cells | 3.6% SLVT, the rest LVT | run 18, check-targets |
-| static IR drop | at most 3% per rail (3 mW a bank, 4 mW the count memory); the block's share 1% | 0.56% on VDD (3.94 mV) and 0.45% on VSS (3.14 mV), estimate | run 18, sign-off ir and goals |
-| size | about 50,000 cells, nine SRAM macros | 48,061 logic cells | run 18, sign-off size |
-| input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 | run 18, bench workload |
-| pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 | run 18, bench workload and goals |
-| function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists | run 18, bench and gatesim |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20 | run 18, coverage and mutants |
-| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows; LVS clean | run 18, drc and lvs |
-| equivalence | routed netlist equal to the RTL | proved | run 18, sign-off equiv and rtl |
-| hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make views`; LEF and both models committed in `views/` and equal to the rebuilt ones | run 18, sign-off rebuilt |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +106.9 ps (func SS) | run 19, sign-off slack |
+| hold | met at FF, 10 ps uncertainty | +9.4 ps (func and shift, FF) | run 19, sign-off slack |
+| ring clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in both modes; crossings bounded by one core period | run 19, sign-off slack and crossings |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF | run 19, sign-off slack |
+| scan and clock gating | full scan, gating throughout | 17,214 scan flops in 30 chains; 371 clock gates; shift simulation through every chain passes | run 19, check-targets and scan-shift |
+| port budgets | atom 450 ps, pair 500 ps, bus 400 ps in and out, ring 4.0 ns | held by the SDC; through the SS and FF timing models every port group has positive setup and hold slack (worst +160.4 ps setup at SS, +13.6 ps hold at FF) | run 19, sign-off sdc and clocks, check-model |
+| outline | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze | die 230.904 x 144.180 um (1.601:1, 33,292 um2), frozen at 46.05%; 45.1% starting utilization since the clock gates of release 1.1 | run 19, sign-off goals and check-targets |
+| edges | bus west and east, atom and ring north, pairs south | as specified; `fr_in[k]` and `fr_out[k]` on the same M6 track | run 19, check-layout |
+| layers | signals M1 to M7, power on M8 and M9 | signal wires on M2 to M7 (M1 only inside the pins' vias), no net above M7; supply pins on M9 | run 19, sign-off routing and check-targets |
+| Vt mix | SLVT at most 35% of cells | 3.6% SLVT, the rest LVT | run 19, check-targets |
+| static IR drop | at most 3% per rail (3 mW a bank, 4 mW the count memory); the block's share 1% | 0.56% on VDD (3.94 mV) and 0.45% on VSS (3.14 mV), estimate | run 19, sign-off ir and goals |
+| size | about 50,000 cells, nine SRAM macros | 48,061 logic cells | run 19, sign-off size |
+| input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 | run 19, bench workload |
+| pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 | run 19, bench workload and goals |
+| function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists | run 19, bench and gatesim |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20 | run 19, coverage and mutants |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows; LVS clean | run 19, drc and lvs |
+| equivalence | routed netlist equal to the RTL | proved | run 19, sign-off equiv and rtl |
+| hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make views`; LEF and both models committed in `views/` and equal to the rebuilt ones | run 19, sign-off rebuilt |
 
 Power on the workload is 77.6 mW at TT (run 18), of which 56.3 mW is the
 memories' share as sign-off computes it from their Liberty views and the
@@ -151,8 +151,8 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It took 12 minutes 25 seconds on a clean clone of commit ef0c43b with an empty
-HOME, beside a whole sign-off run (5 passed, 0 failed).
+It took 18 minutes 1 second on a clean clone of commit 94bdd80 with an empty
+HOME, beside a release sign-off run and three DRC draws (5 passed, 0 failed).
 
 It runs the bench, coverage and mutant checks of the sign-off command, the flow
 through global placement with its constraint, macro and supply checks, the
@@ -163,7 +163,7 @@ then the project's own checks (`check-layout`, `check-targets`, `scan-shift`,
 `reset-x`, `check-model` on both timing models, and `check-model-bad`, which
 must see the model check fail on a model with one slowed arc).
 `SIGNOFF_FLAGS=--release` applies the release bars. On a clean checkout it
-took 34 minutes 35 seconds on eight threads (run 14). Each stage keeps its database under `build/posadas_clb/` and is
+took 46 minutes 36 seconds on eight threads, on a loaded machine (run 19). Each stage keeps its database under `build/posadas_clb/` and is
 redone only when the content of its inputs changes. The thread count is part
 of each stage's stamp, so a different `THREADS` redoes every stage.
 
