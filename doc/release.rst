@@ -57,8 +57,9 @@ Run  What                                                   Result
 20   DRC seeds 1 to 12 on the layout                        RUN20_RESULT
 ===  =====================================================  ==========================================
 
-The run records hold each run's reports and figures, and the README holds the
-table of targets against measured figures.
+The run records hold each run's reports and figures. The README holds the
+table of targets against measured figures, and the items of release 1.1 that
+stay open or unchecked, with their reasons.
 
 Release 1.0
 ===========

@@ -10,6 +10,79 @@ the stream engine, count unit, hasher, input skid and scatter unit had no
 clock gate at all. Commit cb4ffad gates those registers where an enable
 exists, with 28 gates.
 
+Flops without a clock gate, by unit, before and after commit cb4ffad (from
+the synthesized netlist and release 1.0's power report; the power is release
+1.0's, at 1 GHz on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and registers
+     - Flops
+     - Power (mW)
+     - After
+     - Why left ungated
+   * - match units, stationary atom, slot and member bit
+     - 912
+     - 0.76
+     - own gate, on the group's first beat
+     -
+   * - match units, stage valid bits
+     - 60
+     - 0.07
+     - ungated
+     - shift register with reset, every cycle
+   * - force-return bus, both stages
+     - 512
+     - 1.29
+     - ungated
+     - no valid or enable
+   * - stream engine, next and current cell descriptors, home walk, load walker
+     - 334
+     - 0.40
+     - gated
+     -
+   * - stream engine, lane pipelines, bank read address, credits, walker
+     - 481
+     - 0.68
+     - ungated
+     - load on almost every cycle
+   * - stream engine, grid constants and other control
+     - 163
+     - 0.20
+     - ungated
+     - no enable, or a few flops
+   * - count unit, scatter queue, update stage, last and walk words
+     - 502
+     - 0.66
+     - gated
+     -
+   * - count unit, scan sums, phase and small groups
+     - 107
+     - 0.14
+     - ungated
+     - small groups inside the phase machine
+   * - hasher, three stages
+     - 246
+     - 0.39
+     - gated
+     -
+   * - input skid entry, scatter unit's held record
+     - 141
+     - 0.18
+     - gated
+     -
+   * - input head register
+     - 66
+     - 0.12
+     - ungated
+     - its enable is high almost every cycle
+   * - pair output, skid, output register, pointers and counts
+     - 314
+     - 0.4
+     - ungated
+     - enables from the pick and from ``pair_ready``
+
 The grid is the one of run 15 with M5 back at 5.4 um over the logic, a second
 M5 pair between the core's in each bus column, and no M6 grid of the count
 memory's own (commit 91e4815). With the gated RTL the first build left only
