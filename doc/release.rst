@@ -54,7 +54,8 @@ Run  What                                                   Result
                                                             failed on the CI placement, then fixed
 19   ``make signoff SIGNOFF_FLAGS=--release`` from a clean  SIGNOFF PASS, 30 checks, and every
      checkout of commit 3a42327                             project check passes (46 min 36 s)
-20   DRC seeds 1 to 12 on the layout                        RUN20_RESULT
+20   DRC seeds 1 to 12 on the layout                        clean on 258 of 360 windows, 98.5% of
+                                                            the logic cells
 ===  =====================================================  ==========================================
 
 The run records hold each run's reports and figures. The README holds the

@@ -208,6 +208,16 @@ the standard-cell area without macros.
      - 0
      - 11,197
      - 19_release_signoff.rst, 19_signoff_excerpt.txt
+   * - 20 DRC over twelve more draws of release 1.1's layout
+     - 3a42327
+     - DRC, seeds 1 to 12
+     -
+     -
+     -
+     -
+     - 0
+     - 11,197
+     - 20_drc_seeds.rst, 20_drc_windows.txt
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

@@ -37,7 +37,7 @@ ab0ec53, the same layout).
 | pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 | run 19, bench workload and goals |
 | function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists | run 19, bench and gatesim |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20 | run 19, coverage and mutants |
-| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows; LVS clean | run 19, drc and lvs |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.5% of the logic cells) over twelve more seeds; LVS clean | run 19, drc and lvs; run 20, drc seeds 1 to 12 |
 | equivalence | routed netlist equal to the RTL | proved | run 19, sign-off equiv and rtl |
 | hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make views`; LEF and both models committed in `views/` and equal to the rebuilt ones | run 19, sign-off rebuilt |
 
@@ -75,6 +75,7 @@ Closed in release 1.1:
   datapath registers (run 16) and smaller leaf buffers in the clock tree
   (run 17), with no margin given away: setup +106.9 ps and hold +9.4 ps;
 - the review of the grid and the gates in doc/design_review.rst;
+- DRC over twelve seeds on the new layout (run 20), all clean;
 - check-targets names M1 as reached by vias and pin access only, as
   check-layout and this table do.
 
@@ -86,8 +87,9 @@ sign-off.
 
 Open or unchecked, with the reason:
 
-- DRC seeds 1 to 12 on release 1.1's layout: see run 20 in runs/ for the
-  windows drawn and those never drawn.
+- 102 of the die's 360 DRC windows were never drawn by run 18's draw or the
+  twelve seeds of run 20. 63 of them hold no logic cell, and the other 39
+  hold 1.5% of the logic cells.
 - Three mutants survive (27 of 30 caught, 20 of 20 in control logic, run 18).
   One drops the reset term in the clock gate of register-file entry 10, whose
   flops have no reset and are always written before they are read. One
