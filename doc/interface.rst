@@ -206,17 +206,77 @@ DROPS[15:0], and a dropped record's ``atom_last`` still ends its pass.
 
 A frame is flagged bad when its scatter pass has a different number of records
 from its count pass, when its end offsets (defined below) decrease in cell
-order, or when its last end offset differs from the record count. A bad frame
-streams nothing, sends exactly one beat with ``pair_mask`` 0 and ``pair_last``
-1, and adds one to FRAMES[31:16].
+order, when its last end offset differs from the record count, or when the
+signatures of its two passes differ (see Pass signature). A bad frame streams
+nothing, sends exactly one beat with ``pair_mask`` 0 and ``pair_last`` 1, and
+adds one to FRAMES[31:16]. A frame that fails on several causes counts once.
 
-Passes with equal record counts but different records are caught only when
-they break this range check. Such a frame is streamed as the banks hold it. A
-slot written twice keeps the last record written, and a slot that the scatter
-pass did not write holds what the last frame in that half left there (unknown
-after power-up). A testbench should therefore build its mismatch cases so that
-the range check fails, or so that all slots in the half were written by an
-earlier frame.
+Pass signature
+--------------
+
+Each pass adds up a 32-bit signature over the records it keeps::
+
+   signature = sum of crc32(atom_data) over the kept records, modulo 2^32
+
+A kept record is one that is not dropped (see above), so the records beyond the
+1,024th, the records of a pass of the wrong kind and the records dropped after
+a core reset do not count. The sum does not depend on the order of the records,
+so a scatter pass may send its records in another order than its count pass.
+The frame is flagged bad when the signature of its scatter pass differs from
+the signature of its count pass. A signature starts from 0 when the block
+opens a pass of its kind, and a pass dropped whole changes neither. A frame
+of more than 1,024 records is checked on the first 1,024 records of each
+pass, so its scatter pass must send the same first 1,024 records, in any
+order among themselves, or the frame is flagged.
+
+crc32 is the CRC-32 of IEEE 802.3 (polynomial 0x04C11DB7, bit-reflected,
+initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the eight bytes of the
+record, ``atom_data[7:0]`` first. It is the CRC-32 that zlib computes, with the
+record as eight bytes in little-endian order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - ``atom_data``
+     - crc32
+   * - 0x0000000000000000
+     - 0x6522DF69
+   * - 0x0123456789ABCDEF
+     - 0x443BE247
+
+What the signature detects:
+
+* **One record changed.** The frame is flagged whenever the changed record's
+  crc32 differs from the original's, because only one term of the sum
+  changes. Published tables give this polynomial a Hamming distance of 8 for
+  data words of up to 91 bits, so every change of 1 to 7 bits in one record is
+  detected. The project's CRC test goes further for changes in the 64 data
+  bits alone: none of up to 9 bits leaves crc32 unchanged, and the smallest
+  that does has 10 bits (bits 0, 15, 17, 20, 23, 26, 28, 46, 50 and 53, for
+  one). Example: one
+  atom whose x changes by one unit (bit 0 of ``atom_data``) inside its cell
+  leaves the counts and the range check as they were, and the signature
+  flags the frame.
+* **Records moved across records.** Atoms moved between cells with the cell
+  counts kept pass the range check, but their coordinates changed, so the
+  signature flags the frame unless the crc32 changes of all moved records
+  cancel. Example: atom A moves from cell 9 to cell 10 and atom B from cell 10
+  to cell 9 between the passes. The record counts and end offsets agree, and
+  the signature flags the frame.
+
+What it can miss: a difference whose crc32 changes sum to 0 modulo 2^32. The
+XOR pattern of bits 5, 19, 20, 24, 27, 36, 54 and 55 changes crc32 in bit 31
+alone, so it adds 2^31 to the signature whichever record it is applied to.
+Applied to two records of the scatter pass, it adds 2^32, which is 0, and the
+frame is not flagged. Those bits are x[5], y[1], y[2], y[6], y[9], z[0] and
+index[1:0], so the atoms move by a few units and may stay in their cells,
+and the frame is then streamed with the changed records.
+
+Passes that differ but pass every check are streamed as the banks hold them.
+A slot written twice keeps the last record written, and a slot that the
+scatter pass did not write holds what the last frame in that half left there
+(unknown after power-up).
 
 Cells, slots and pair tests
 ===========================
@@ -364,7 +424,9 @@ bits and wrap.
    * - 0x00
      - ID
      - RO
-     - [31:16] 0xC1B0, [15:8] 0x01 (revision), [7:0] ``MATCH_UNITS``
+     - [31:16] 0xC1B0, [15:8] 0x02 (revision), [7:0] ``MATCH_UNITS``.
+       0xC1B0020C at 12 match units. Releases 1.0 and 1.1 read revision
+       0x01
    * - 0x01
      - GRID
      - RW
@@ -385,7 +447,8 @@ bits and wrap.
      - STATUS
      - RO
      - [0] configured, [1] last apply refused, [2] apply pending in the core,
-       [3] clearing the count memory after a core reset
+       [3] clearing the count memory after a core reset, [4] the last frame
+       flagged bad had a signature mismatch
    * - 0x05
      - ACTIVE_GRID
      - RO
@@ -460,6 +523,18 @@ copy reads 0 until the first snapshot completes.
 
 The counters are in the core. A core reset clears them, and a ring reset
 leaves them running.
+
+STATUS[4] gives the cause of the last frame flagged bad. It changes only on the
+``clk`` edge at which FRAMES[31:16] counts a bad frame, to 1 if the frame's two
+signatures differed and to 0 if they were equal, whatever other cause flagged
+it. A snapshot that shows a bad-frame count therefore shows the cause of the
+last one counted. A core reset clears the bit with the counters. Example: a
+frame whose scatter pass changes one record's x bit and also drops a record
+counts one bad frame with STATUS[4] 1. A later frame whose signatures agree
+but whose range check fails counts a bad frame with STATUS[4] 0. That takes
+records that cancel in the signature and also change cells, for example the
+cancelling pattern of Pass signature applied to two atoms that it moves into
+the cell before an empty cell.
 
 Force-return bus
 ================

@@ -67,7 +67,8 @@ Units and pipeline
        hands each record its running offset, after which each field holds the
        cell's end offset. The range fill reads the 64 words into the range
        table, checks them and writes each word back as zero. After a core
-       reset the unit clears both halves (128 writes).
+       reset the unit clears both halves (128 writes). From release 1.2 it
+       also adds up each pass's signature (see Pass signature).
    * - ``u_scatter``
      - scatter
      - Writes a record to bank offset[2:0], row {half, offset[9:3]}. It waits
@@ -231,11 +232,60 @@ An example from a core reset, with the intervals in order:
      - count pass, scan and scatter pass of frame 2 (half 0)
      - stream of frame 1
 
-A frame that fails the range check, or whose passes differ in record count, is
-flagged. It streams nothing and sends a single empty ``pair_last`` beat. A bad
+A frame that fails the range check, whose passes differ in record count, or
+(from release 1.2) whose passes differ in signature, is flagged. It streams nothing and sends a single empty ``pair_last`` beat. A bad
 frame therefore takes no longer than a good one. Configuration is applied only
 at a drained frame boundary, which keeps both passes of a frame on one
 configuration.
+
+Pass signature
+--------------
+
+Release 1.2 adds the pass signature of the interface specification to the
+count unit. It works on the records that the count unit keeps, so the drop
+rules stay in one place, and it sits behind the update register, which
+already holds each kept record for one cycle (``update_data`` while
+``update_valid`` is high). Three pipeline stages follow it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Stage
+     - Work
+   * - S1
+     - crc32 of ``update_data``: 32 XOR trees over up to 34 of the 64 data
+       bits, with the constant of the initial and final XOR folded in, into
+       ``crc_value``, with ``crc_valid`` and the pass kind beside it
+      * - S2
+     - bits 10:0 of ``crc_value`` added into bits 10:0 of the signature of
+       its kind, ``count_signature`` or ``scatter_signature``, with the carry
+       out and the rest of ``crc_value`` registered
+   * - S3
+     - bits 21:11, with the carry from S2
+   * - S4
+     - bits 31:22, with the carry from S3
+
+A 32-bit add with its enable in one cycle came to about 20 gate levels and
+missed the clock by 290 ps once placed, and two halves of 16 bits still left
+only 79 ps at SS with the skew between new leaves of the frozen tree, so the
+add is split in three segments a cycle apart. Each signature is cleared when the block opens a pass
+of its kind, and a pass dropped whole adds nothing to it. ``crc_valid`` and the
+stage valid bits run on the free clock with the core reset, and only
+``crc_value`` sits behind the update gate.
+
+The last kept record of a pass is accepted at edge t and is complete in its
+signature at edge t+5. The check compares the two signatures when the range
+fill writes its last word, at least 64 cycles after the scatter pass has
+drained, and folds the result into ``fill_bad``, where the range check's own
+results already collect. A separate flag records the signature mismatch, and
+STATUS[4] takes it on the edge at which FRAMES[31:16] counts the frame. The
+passes still take one record a cycle, since nothing waits for the stages, and
+the stream starts when it did before.
+
+An XOR tree of up to 34 inputs is six levels of XOR2, about 200 ps at SS, and an 11-bit ripple add about 500 ps. The new registers (about 140 flops) are scan flops like every other. The signatures load under an enable
+on the free clock, which costs their 64 flops about 1 uW each against two more
+clock gates in a frozen tree.
 
 Clocks, resets, scan and clock gating
 =====================================
@@ -1034,6 +1084,146 @@ The project's own scripts cover what sign-off does not measure:
   insertion delay.
 
 The block is one flat level and has no hierarchy for a flat timing check.
+
+Release 1.2 functional ECO
+==========================
+
+Release 1.2 adds the pass signature to the routed layout of release 1.1 as a
+functional ECO. The released layout is kept and only the logic that changes is
+patched in, so the placement, the pins, the clock tree and the wiring outside
+the patch stay as they were.
+
+Sources
+-------
+
+The frozen RTL, testbench and flow scripts of release 1.1 stay in ``rtl/``,
+``tb/`` and ``flow/`` unchanged, so that make rebuilds release 1.1's database
+from them. The change to the RTL, the testbench and the reference model is a
+patch in ``eco/``, which make applies to a copy under ``build/eco/src``. The
+ECO has its own sign-off configuration (``signoff/posadas_clb_eco.toml``) with
+the same limits, a ``[frozen]`` table against the start database, and the
+ECO's own goals.
+
+Stages
+------
+
+Each stage is a make target that saves its database, and each is redone only
+when its inputs change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - start
+     - release 1.1's final database, built by the release 1.1 flow. Make
+       compares the final DEF's SHA-256 with release 1.1's
+       (9424c8396e08dbc2...) and stops on any difference. The patch stage
+       takes the fill out, so that new cells find free sites, and the final
+       stage puts it back.
+   * - synthesis
+     - the patched RTL through the same synthesis script and settings, into
+       the new netlist. This netlist is also ``files.synth`` of the ECO's
+       sign-off, so equiv proves the layout against it.
+   * - patch
+     - copies the fan-in cones of the new and the changed registers from the
+       new netlist into the database, sweeps the gates left without a load,
+       places the new cells in free sites next to their logic with every
+       start cell locked, joins the new flops to the clock tree and the scan
+       chains, and places the spare cells
+   * - route
+     - incremental global routing, then detailed routing of the new and
+       changed nets
+   * - repair
+     - setup and hold repair on extracted parasitics, on new cells only
+   * - final
+     - fill, GDS and the hand-off views, as in the full flow
+
+Finding the changed logic
+-------------------------
+
+Registers keep their names through synthesis and layout, so a register of the
+new netlist is new when the start database has no flop of its name. Which of
+the others changed is decided by function, not by structure: the equivalence
+checker compares release 1.1's synthesized netlist with the new one, with
+registers paired by name, and lists the registers whose next state differs. A
+structural comparison does not serve, because synthesis rebuilds logic far
+from the change (a one-constant change to the ID moved the structure of 5,750
+endpoints, and only two of them differ), and comparing with the layout would
+see every hold buffer. An undecided point stops the patch. equiv then proves
+the whole result. The cones are expected in
+the count unit (the signature, the check and the status event), in the status
+snapshot and its copy in the ring node (STATUS[4]), and in the ring's read
+data (ID and STATUS).
+
+A cone is copied gate by gate with new instance and net names (prefix
+``eco_``). Its leaves connect to the nets that the start database's registers,
+ports and macros already drive, and its output to the register's data pin.
+Gates of the start database whose outputs drive nothing after that are
+removed, repeatedly, which takes out the old cones of changed registers. Each
+removed cell is listed under ``except`` of the ``[frozen]`` table with its
+reason.
+
+Placement, clock and scan
+-------------------------
+
+A new cell is placed at the centre of the cells it connects to, then
+legalized with every start cell locked, so that only new cells move. The
+count unit lies in the north band beside the count memory, which starts at
+about 45% utilization, so the cones find free sites within a few microns.
+
+The clock tree keeps its cells and places. New flops are grouped by the clock
+or clock gate that the new netlist gives them, and each group of up to 12
+flops gets a new leaf buffer of its own, of the size of the nearest start
+leaf and driven from the net that feeds it. Hanging the flops on a start leaf
+instead would load it past the 60 ps clock slew that sign-off allows and
+move its flops' clock by tens of picoseconds, which the ECO's hold repair could
+not undo. Each added flop and leaf buffer is listed under ``except``.
+
+New flops are scan flops (``SDFH``). Each joins the head of the nearest chain
+of its own clock, and no chain takes more than 16, so the chains keep their
+ends (none may end on the first stage of a crossing) and grow by a few
+percent. The chain list that the scan shift simulation reads is written
+again.
+
+Spare cells
+-----------
+
+The ECO also places spare cells for later metal-only changes, about 1% of the
+logic cells (about 500). Each cluster holds NAND2, NOR2, INV, XOR2, an AO22
+(a 2:1 mux with an inverter of the cluster), buffers and two flops. Inputs are
+tied low through a tie cell of the cluster, and outputs are left open. The
+spare flops are non-scan ``DFFHQN`` flops with data and clock tied low, so
+they join no chain and no clock tree, and scan and the chain lengths are
+unchanged. The scan check of the project's own skips cells named ``spare_*``,
+and a later change that uses a spare flop must put it in a chain. Clusters are spread over the logic on a grid, with one each at the
+match array, the count unit and the stream engine. The integration notes list
+their names and places. A later from-RTL base places the same clusters after
+global placement, before the tree, so that the tree and the detailed placer
+work around them.
+
+Pins
+----
+
+The pins of release 1.1 are kept. The from-RTL flow that CI runs through
+placement on the new RTL places every pin from a committed list at release
+1.1's positions, and the floorplan check fails on any pin that leaves its
+place.
+
+Expected cost
+-------------
+
+The CRC and the adder come to about 1,000 to 1,450 cells and about 100 flops,
+about 2 to 3% of the logic, with perhaps 100 to 200 hold buffers. The check,
+STATUS[4] and the ID change a few dozen gates, and copying whole cones adds
+some more. Logic power should rise by about 0.35 to 0.55 mW on the workload,
+where records are kept on about half the cycles: the CRC trees and their
+glitches, the extra load on the 64 record nets, and the new flops' clock
+pins. That is close to the 0.5 mW allowed, and the run records give the
+measured figure. The new stages are set to leave the ECO's setup margin to the unchanged
+paths, about 107 ps, against the 85 ps that the ECO must keep. Hold on the new flops is repaired in the repair
+stage, against the 8 ps that the ECO must keep.
 
 Open figures
 ============
