@@ -201,41 +201,67 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
 puts "floorplan: $added_taps taps added in short rows"
 
 # Pins
-set_io_pin_constraint -pin_names [get_ports atom_*] \
-  -region top:[expr {[lindex $atom_span 0] * $die_width}]-[expr {[lindex $atom_span 1] * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in*}] \
-  -region top:[expr {[lindex $clock_span 0] * $die_width}]-[expr {[lindex $clock_span 1] * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in* ring_out*}] \
-  -region top:[expr {[lindex $ring_span 0] * $die_width}]-[expr {[lindex $ring_span 1] * $die_width}]
-set_io_pin_constraint -pin_names [get_ports {pair_* scan_out*}] \
-  -region bottom:[expr {[lindex $pair_span 0] * $die_width}]-[expr {[lindex $pair_span 1] * $die_width}]
-set_io_pin_constraint -pin_names [get_ports scan_in*] -group -order
-set_io_pin_constraint -pin_names [get_ports scan_out*] -group -order
-
-# Force-return bus pins
-# Bit k of fr_in and of fr_out lie on the same track at the height of the
-# bank row, so the bus runs straight across and meets the neighbours on both
-# sides bit for bit.
+# A released block keeps its pins, so with PIN_LIST set every signal pin is
+# fixed where the list puts it and the pin placer is not run.
 set bus_width [llength [get_ports fr_in*]]
-set bus_layer [[ord::get_db_tech] findLayer $horizontal_pin_layer]
-set bus_tracks {}
-foreach y [[$block findTrackGrid $bus_layer] getGridY] {
-  if {$y >= [micron $bank_y] && $y <= [micron $bank_top]} { lappend bus_tracks $y }
-}
-set bus_span [expr {($bus_width - 1) * $bus_track_step + 1}]
-if {[llength $bus_tracks] < $bus_span} {
-  error "floorplan: [llength $bus_tracks] $horizontal_pin_layer tracks beside the bank row for $bus_width bus bits"
-}
-set first_track [expr {([llength $bus_tracks] - $bus_span) / 2}]
-for {set bit 0} {$bit < $bus_width} {incr bit} {
-  set y [ord::dbu_to_microns [lindex $bus_tracks [expr {$first_track + $bit * $bus_track_step}]]]
-  foreach {port x} [list fr_in $bus_pin_depth fr_out [expr {$die_width - $bus_pin_depth}]] {
-    place_pin -pin_name "$port\[$bit\]" -layer $horizontal_pin_layer -location [list $x $y] \
-      -pin_size [list [expr {2 * $bus_pin_depth}] $bus_pin_width]
+if {[info exists ::env(PIN_LIST)] && $::env(PIN_LIST) ne ""} {
+  set listed {}
+  set list_file [open $::env(PIN_LIST)]
+  while {[gets $list_file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} { continue }
+    lassign $line name layer x y width height
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $name of $::env(PIN_LIST) is no port of $design"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict set listed $name 1
   }
-}
+  close $list_file
+  set unlisted {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+    if {![dict exists $listed [$bterm getName]]} { lappend unlisted [$bterm getName] }
+  }
+  if {[llength $unlisted] > 0} {
+    error "floorplan: [llength $unlisted] signal ports missing from $::env(PIN_LIST): [lrange $unlisted 0 4]"
+  }
+  puts "floorplan: [dict size $listed] pins placed from $::env(PIN_LIST)"
+} else {
+  set_io_pin_constraint -pin_names [get_ports atom_*] \
+    -region top:[expr {[lindex $atom_span 0] * $die_width}]-[expr {[lindex $atom_span 1] * $die_width}]
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en scan_in*}] \
+    -region top:[expr {[lindex $clock_span 0] * $die_width}]-[expr {[lindex $clock_span 1] * $die_width}]
+  set_io_pin_constraint -pin_names [get_ports {ring_clk ring_rst_n ring_in* ring_out*}] \
+    -region top:[expr {[lindex $ring_span 0] * $die_width}]-[expr {[lindex $ring_span 1] * $die_width}]
+  set_io_pin_constraint -pin_names [get_ports {pair_* scan_out*}] \
+    -region bottom:[expr {[lindex $pair_span 0] * $die_width}]-[expr {[lindex $pair_span 1] * $die_width}]
+  set_io_pin_constraint -pin_names [get_ports scan_in*] -group -order
+  set_io_pin_constraint -pin_names [get_ports scan_out*] -group -order
 
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+  # Force-return bus pins
+  # Bit k of fr_in and of fr_out lie on the same track at the height of the
+  # bank row, so the bus runs straight across and meets the neighbours on both
+  # sides bit for bit.
+  set bus_layer [[ord::get_db_tech] findLayer $horizontal_pin_layer]
+  set bus_tracks {}
+  foreach y [[$block findTrackGrid $bus_layer] getGridY] {
+    if {$y >= [micron $bank_y] && $y <= [micron $bank_top]} { lappend bus_tracks $y }
+  }
+  set bus_span [expr {($bus_width - 1) * $bus_track_step + 1}]
+  if {[llength $bus_tracks] < $bus_span} {
+    error "floorplan: [llength $bus_tracks] $horizontal_pin_layer tracks beside the bank row for $bus_width bus bits"
+  }
+  set first_track [expr {([llength $bus_tracks] - $bus_span) / 2}]
+  for {set bit 0} {$bit < $bus_width} {incr bit} {
+    set y [ord::dbu_to_microns [lindex $bus_tracks [expr {$first_track + $bit * $bus_track_step}]]]
+    foreach {port x} [list fr_in $bus_pin_depth fr_out [expr {$die_width - $bus_pin_depth}]] {
+      place_pin -pin_name "$port\[$bit\]" -layer $horizontal_pin_layer -location [list $x $y] \
+        -pin_size [list [expr {2 * $bus_pin_depth}] $bus_pin_width]
+    }
+  }
+
+  place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer
+}
 
 # Scan flops
 # The flow's scan_replace fails on this kit, so every flop but those of the

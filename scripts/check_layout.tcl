@@ -231,6 +231,56 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $pin_faults] == 0}] pin_sides \
   "$pin_count signal pins by name prefix[expr {[llength $pin_faults] ? ": [join [lrange $pin_faults 0 4] {, }]" : ""}]"
 
+# Pins against the committed list
+set pin_list [expr {[info exists ::env(PIN_LIST)] ? $::env(PIN_LIST) : ""}]
+if {$pin_list ne "" && ![file exists $pin_list]} {
+  result 0 pin_list "$pin_list is missing"
+} elseif {$pin_list ne ""} {
+  set listed [dict create]
+  set list_file [open $pin_list]
+  while {[gets $list_file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} { continue }
+    dict set listed [lindex $line 0] [lrange $line 1 5]
+  }
+  close $list_file
+  set list_faults {}
+  set matched 0
+  set seen [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    dict set seen $name 1
+    if {![dict exists $listed $name]} {
+      lappend list_faults "$name not in the list"
+      continue
+    }
+    lassign [dict get $listed $name] layer x y width height
+    set pins [$bterm getBPins]
+    set boxes [expr {[llength $pins] == 1 ? [[lindex $pins 0] getBoxes] : {}}]
+    if {[llength $boxes] != 1 || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+      lappend list_faults "$name has no single placed shape"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set found [list [[$box getTechLayer] getName] \
+      [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
+      [um [$box getDX]] [um [$box getDY]]]
+    if {[lindex $found 0] ne $layer
+        || [$box xMin] + [$box xMax] != 2 * [micron $x] || [$box yMin] + [$box yMax] != 2 * [micron $y]
+        || [$box getDX] != [micron $width] || [$box getDY] != [micron $height]} {
+      lappend list_faults [format "%s on %s at %.3f %.3f, %.3f x %.3f (listed %s at %s %s, %s x %s)" \
+        $name {*}$found $layer $x $y $width $height]
+      continue
+    }
+    incr matched
+  }
+  dict for {name place} $listed {
+    if {![dict exists $seen $name]} { lappend list_faults "$name missing" }
+  }
+  result [expr {[llength $list_faults] == 0 && $matched > 0}] pin_list \
+    "$matched of [dict size $listed] listed pins in place[expr {[llength $list_faults] ? ": [join [lrange $list_faults 0 4] {, }]" : ""}]"
+}
+
 set supply_layers {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND}} { continue }

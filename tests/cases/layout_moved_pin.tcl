@@ -7,7 +7,7 @@ set in [open $good]
 set text [read $in]
 close $in
 
-set pattern {(- atom_valid \+ NET atom_valid[^;]*?\+ PLACED \( )(\d+) (\d+)( \) )N}
+set pattern {(- atom_valid \+ NET atom_valid[^;]*?\+ (?:PLACED|FIXED) \( )(\d+) (\d+)( \) )N}
 if {![regsub $pattern $text {\1\2 42\4S} text]} {
   error "atom_valid has no placed pin in $good"
 }
