@@ -104,8 +104,9 @@ $(VIEWS)/$(TOP).gds: $(PNR)/final.gds
 
 # Four-state reset simulation
 .PHONY: reset-x scan-shift
-reset-x:
-	poppy sim -f tests/reset_x/files.f --top posadas_clb_reset_x_tb --seed 1
+RESET_X_FILES := $(if $(filter eco,$(FROM)),build/eco/reset_x.f,tests/reset_x/files.f)
+reset-x: $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)
+	poppy sim -f $(RESET_X_FILES) --top posadas_clb_reset_x_tb --seed 1
 
 # Scan shift simulation on the stitched netlist, with both clocks at the shift period
 # The kit's cell models carry the RVT suffix, so a copy renamed for the LVT and SLVT cells of the netlist
@@ -126,3 +127,62 @@ scan-shift: $(SCAN_DIR)/cells.v
 		-GPORTS=$$(( $$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(SCAN_NETLIST)) + 1 )) \
 		+scan_flops=$$(grep -c '^ *SDFHx[0-9]*_ASAP7' $(SCAN_NETLIST)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 		status=$$?; grep -E '^chain|SCAN SHIFT|rror' $(SCAN_DIR)/scan_shift.log; exit $$status
+
+# Functional ECO
+# The equivalence check of the release 1.1 netlist against the new one, with registers paired by name, lists
+# the registers whose next state changed; its exit status 2 (points that differ) is the expected answer, and
+# eco_cones.py refuses a report without the list. The old netlist is padded with a flop for each new register.
+ECO_DIFF := $(ECO)/diff
+eco_diff_inputs = $(BASE_NETLIST) $(ECO_NETLIST) tools/eco_diff.yaml scripts/eco_cones.py
+eco_diff_command = eqcheck $(EQCHECK_THREADS) $(SS_LIBS)
+$(ECO_DIFF)/report.json: $(ECO_DIFF)/eco_diff.sha
+	rm -rf $(ECO_DIFF)/in $(ECO_DIFF)/report.json
+	mkdir -p $(ECO_DIFF)/in
+	python3 scripts/eco_cones.py pad $(BASE_NETLIST) $(ECO_NETLIST) $(SS_LIBS) --out $(ECO_DIFF)/in/before.v
+	cp $(ECO_NETLIST) $(ECO_DIFF)/in/after.v
+	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eco_diff.yaml > $(ECO_DIFF)/job.yaml
+	cd -P $(ECO_DIFF) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -E 'Verdict' eqcheck.out; [ $$status = 0 ] || [ $$status = 1 ] || [ $$status = 2 ]
+	test -s $@
+
+# Patch, then the full flow's repair, fix and final stages in the ECO's folder
+ECO_RUN = $(ECO_ENV) laypnr -threads $(THREADS) -no_splash -exit
+
+eco_patch_inputs = $(ECO_PNR)/start.odb $(ECO_PNR)/edits.txt $(BASE_PNR)/scan_chains.txt flow/eco_patch.tcl \
+	$(wildcard flow/spares.tcl) $(STAGE_SETTINGS) $(SDC_FILES)
+eco_patch_command = eco_patch $(THREADS)
+$(ECO_PNR)/route.odb $(ECO_PNR)/route.def $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/eco_patch.sha
+	ECO_EDITS=$(ECO_PNR)/edits.txt ECO_CHAINS=$(BASE_PNR)/scan_chains.txt $(ECO_RUN) flow/eco_patch.tcl \
+		> $(ECO_PNR)/route.log 2>&1 || { tail -40 $(ECO_PNR)/route.log; exit 1; }
+
+eco_repair_inputs = $(ECO_PNR)/route.odb flow/eco.tcl $(STAGE_SETTINGS) $(SDC_FILES)
+eco_repair_command = eco $(THREADS)
+$(ECO_PNR)/eco.odb $(ECO_PNR)/eco.def &: $(ECO_PNR)/eco_repair.sha
+	$(ECO_RUN) flow/eco.tcl > $(ECO_PNR)/eco.log 2>&1 || { tail -40 $(ECO_PNR)/eco.log; exit 1; }
+
+eco_fix_inputs = $(ECO_PNR)/eco.odb flow/fix.tcl $(STAGE_SETTINGS) $(SDC_FILES)
+eco_fix_command = fix $(THREADS)
+$(ECO_PNR)/fix.odb $(ECO_PNR)/fix.def &: $(ECO_PNR)/eco_fix.sha
+	$(ECO_RUN) flow/fix.tcl > $(ECO_PNR)/fix.log 2>&1 || { tail -40 $(ECO_PNR)/fix.log; exit 1; }
+
+eco_final_inputs = $(ECO_PNR)/fix.odb flow/final.tcl flow/merge_gds.py $(STAGE_SETTINGS) $(SDC_FILES)
+eco_final_command = final $(THREADS)
+$(ECO_PNR)/final.odb $(ECO_PNR)/final.def &: $(ECO_PNR)/eco_final.sha
+	$(ECO_RUN) flow/final.tcl > $(ECO_PNR)/final.log 2>&1 || { tail -40 $(ECO_PNR)/final.log; exit 1; }
+
+# Hand-off views of the ECO layout, each corner in a session of its own
+ECO_VIEWS_RUN = RESULTS=$(ECO_PNR) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) VIEWS=$(ECO_VIEWS) THREADS=$(THREADS) \
+	laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl
+
+$(ECO_VIEWS)/$(TOP)_%.lib $(ECO_VIEWS)/$(TOP)_%.spef: $(ECO_PNR)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(ECO_VIEWS)
+	CORNER=$* $(ECO_VIEWS_RUN) > $(ECO_VIEWS)/views_$*.log 2>&1 || { tail -40 $(ECO_VIEWS)/views_$*.log; exit 1; }
+
+$(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP)_func.sdc $(ECO_VIEWS)/$(TOP)_shift.sdc &: \
+		$(ECO_PNR)/final.odb flow/views.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(ECO_VIEWS)
+	CORNER= $(ECO_VIEWS_RUN) > $(ECO_VIEWS)/views_abstract.log 2>&1 || { tail -40 $(ECO_VIEWS)/views_abstract.log; exit 1; }
+
+$(ECO_VIEWS)/$(TOP).gds: $(ECO_PNR)/final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
