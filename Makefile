@@ -1,23 +1,56 @@
 # Posadas-CLB build
 
 TOP := posadas_clb
+
+# Sources
+# FROM=base builds release 1.1 from the frozen sources, whose final layout is
+# the start of the functional ECO. FROM=eco runs the same flow on the sources
+# that the patches in eco/ make from them, with every pin from the committed
+# list. The release 1.2 layout itself is the ECO (see the ECO section below).
+FROM ?= base
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+BASE_RTL := $(call design_list,d["files"])
+BASE_BENCH := $(call design_list,d["bench"]["files"])
+ifeq ($(FROM),eco)
+BUILD := build/$(TOP)_eco
+RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+PIN_LIST ?= flow/pins.txt
+else
 BUILD := build/$(TOP)
+RTL := $(BASE_RTL)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PIN_LIST ?=
+endif
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 EQ := $(BUILD)/equiv
 VIEWS := $(BUILD)/views
 
 SYNTH_NETLIST := $(SYNTH)/$(TOP).v
+
+# Functional ECO folders
+ECO := build/eco
+ECO_PNR := $(ECO)/pnr
+ECO_VIEWS := $(ECO)/views
+BASE_PNR := build/$(TOP)/pnr
+BASE_NETLIST := build/$(TOP)/synth/$(TOP).v
+ECO_NETLIST := build/$(TOP)_eco/synth/$(TOP).v
+START_DEF_SHA256 := 9424c8396e08dbc2ede25e43061465f12774d165b18ba789c1f1eaac1c2dc37a
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_ENV = RESULTS=$(ECO_PNR) NETLIST=$(ECO_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
+ECO_LAYOUT := $(ECO_PNR)/final.def
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 THREADS ?= 8
-LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
+LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+	$(if $(PIN_LIST),PIN_LIST=$(PIN_LIST))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
+.PHONY: eco-src synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
 	check-layout check-targets check-model check-model-bad signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -45,8 +78,8 @@ FORCE:
 # Each stage follows its own scripts and the shared settings.
 STAGE_SETTINGS := flow/settings.tcl flow/common.tcl
 
-floorplan_inputs = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power.tcl $(STAGE_SETTINGS) $(SDC_FILES)
-floorplan_command = floorplan $(THREADS)
+floorplan_inputs = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power.tcl $(STAGE_SETTINGS) $(SDC_FILES) $(PIN_LIST)
+floorplan_command = floorplan $(THREADS)$(if $(PIN_LIST), pins $(PIN_LIST))
 $(PNR)/floorplan.sha: $(SYNTH_NETLIST)
 
 gpl_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl $(STAGE_SETTINGS) $(SDC_FILES)
@@ -81,6 +114,31 @@ final_inputs = $(PNR)/fix.odb flow/final.tcl flow/merge_gds.py $(STAGE_SETTINGS)
 final_command = final $(THREADS)
 $(PNR)/final.sha: $(PNR)/fix.odb
 
+# Patched sources
+# The frozen sources are copied and every patch in eco/ applied to the copy,
+# whose design.json then names the copies. A new file is made only when the
+# sources or the patches change.
+eco_src_inputs = design.json $(BASE_RTL) $(BASE_BENCH) $(ECO_PATCHES) tests/reset_x/files.f
+eco_src_command = patch
+build/eco/eco_src.sha: FORCE
+
+$(ECO_SRC)/design.json: build/eco/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents design.json $(BASE_RTL) $(BASE_BENCH) tests/reset_x/files.f $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+		d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+		$(ECO_SRC)/design.json $(ECO_SRC) build/eco/design.json
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/tests/reset_x/files.f > build/eco/reset_x.f
+
+eco-src: $(ECO_SRC)/design.json
+ifeq ($(FROM),eco)
+$(RTL): $(ECO_SRC)/design.json ;
+$(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(ECO_SRC)/design.json
+endif
+
 include tools/flow.mk
 
 # CI flow: synthesis through global placement, with the placed design checked in both modes
@@ -88,14 +146,17 @@ ci-flow: $(PNR)/3_gpl.func.run.json $(PNR)/3_gpl.shift.run.json
 
 equiv: $(EQ)/pass
 
-bench:
+# The ECO's configuration reads the patched sources.
+SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)
+
+bench: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # Bench, coverage and mutants, as CI runs them
-function:
+function: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-early: $(PNR)/3_gpl.def
+early: $(PNR)/3_gpl.def $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR)/3_gpl.def
 
 check-layout: $(PNR)/3_gpl.def
@@ -116,7 +177,7 @@ release-views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
 	cp $^ $(RELEASE_VIEWS)/
 
 # Timing models against the neighbours' side of the port budgets, one session for each corner
-MODEL_CHECK := $(BUILD)/model_check
+MODEL_CHECK ?= $(BUILD)/model_check
 MODEL_CHECK_RUN = SDC_FUNC=$(SDC_FUNC) WORK=$(MODEL_CHECK) sta -no_init -no_splash -exit scripts/check_model.tcl
 check-model: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib
 	@mkdir -p $(MODEL_CHECK)
@@ -145,15 +206,67 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
 	@ls -l $@
 
-# Whole sign-off, then the project's own checks of what it does not measure
+# Functional ECO of release 1.2
+# The start is release 1.1's final layout, rebuilt from the frozen sources and
+# held to the released DEF. The new netlist comes from the patched sources,
+# and the stages after the patch are the full flow's own repair, fix and final
+# scripts, run in the ECO's folder.
+.PHONY: functional-eco eco-layout eco-views eco-check-targets eco-scan-shift eco-check-model
+
+functional-eco:
+	$(MAKE) --no-print-directory FROM=base final
+	@echo "$(START_DEF_SHA256)  $(BASE_PNR)/final.def" | sha256sum --check --status \
+		|| { echo "eco: $(BASE_PNR)/final.def is not release 1.1's"; exit 1; }
+	@echo "eco: start is release 1.1's final layout"
+	$(MAKE) --no-print-directory FROM=eco synth
+	$(MAKE) --no-print-directory eco-layout
+
+# Each ECO stage is redone when its inputs' content changes.
+$(ECO_PNR)/eco_edits.sha: $(ECO_DIFF)/report.json
+$(ECO_PNR)/eco_patch.sha: $(ECO_PNR)/start.odb $(ECO_PNR)/edits.txt
+$(ECO_PNR)/eco_repair.sha: $(ECO_PNR)/route.odb
+$(ECO_PNR)/eco_fix.sha: $(ECO_PNR)/eco.odb
+$(ECO_PNR)/eco_final.sha: $(ECO_PNR)/fix.odb
+
+eco_edits_inputs = $(BASE_NETLIST) $(ECO_NETLIST) $(ECO)/diff/report.json scripts/eco_cones.py
+eco_edits_command = cones
+$(ECO_PNR)/edits.txt: $(ECO_PNR)/eco_edits.sha
+	@mkdir -p $(ECO_PNR)
+	python3 scripts/eco_cones.py cones $(BASE_NETLIST) $(ECO_NETLIST) $(ECO)/diff/report.json $(SS_LIBS) \
+		--edits $@.new --report $(ECO_PNR)/cones.rpt
+	mv $@.new $@
+
+eco_start_inputs = $(BASE_PNR)/final.odb
+eco_start_command = copy
+$(ECO_PNR)/start.odb: $(ECO_PNR)/eco_start.sha
+	@mkdir -p $(ECO_PNR)
+	cp $(BASE_PNR)/final.odb $@
+
+eco-layout: $(ECO_LAYOUT)
+eco-views: $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TOP)_FF.lib $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).gds \
+	$(ECO_VIEWS)/$(TOP).v
+
+eco-check-targets:
+	$(ECO_ENV) DEF=$(ECO_PNR)/final.def SPEF=$(ECO_PNR)/final.spef FLOORPLAN_DEF=$(BASE_PNR)/floorplan.def \
+		openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(ECO)/scan_shift SCAN_NETLIST=$(ECO_PNR)/final.v \
+		SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt
+
+eco-check-model:
+	$(MAKE) --no-print-directory check-model VIEWS=$(ECO_VIEWS) MODEL_CHECK=$(ECO)/model_check
+
+# Whole sign-off of the release 1.2 layout, then the project's own checks of what it does not measure
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.
-SIGNOFF_SCRIPTS := check-layout check-targets scan-shift reset-x check-model check-model-bad
+SIGNOFF_SCRIPTS := check-layout eco-check-targets eco-scan-shift reset-x eco-check-model check-model-bad
 SIGNOFF_FLAGS ?=
-signoff: $(PNR)/final.def views
+signoff: functional-eco
+	$(MAKE) --no-print-directory eco-views
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_SCRIPTS); do \
-		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; \
+		if $(MAKE) --no-print-directory FROM=eco $$step; then echo "PASS $$step"; \
 		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	[ $$failed = 0 ]
@@ -167,7 +280,7 @@ test:
 			echo "FAIL $$step (not run: no placed design)"; failed=$$((failed + 1)); continue; \
 		fi; \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory FROM=eco $$step; then \
 			echo "PASS $$step"; passed=$$((passed + 1)); \
 		else \
 			echo "FAIL $$step"; failed=$$((failed + 1)); \
