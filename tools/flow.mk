@@ -146,7 +146,7 @@ $(ECO_DIFF)/report.json: $(ECO_DIFF)/eco_diff.sha
 	test -s $@
 
 # Patch, then the full flow's repair, fix and final stages in the ECO's folder
-ECO_RUN = $(ECO_ENV) laypnr -threads $(THREADS) -no_splash -exit
+ECO_RUN = $(ECO_ENV) FUNCTIONAL_ECO=1 laypnr -threads $(THREADS) -no_splash -exit
 
 eco_patch_inputs = $(ECO_PNR)/start.odb $(ECO_PNR)/edits.txt $(BASE_PNR)/scan_chains.txt flow/eco_patch.tcl \
 	$(wildcard flow/spares.tcl) $(STAGE_SETTINGS) $(SDC_FILES)
