@@ -168,11 +168,11 @@ check-targets: $(PNR)/final.def
 		openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 # Committed views
-# The abstract and both timing models are kept in views/ for the release, and sign-off compares them with each
-# new build. GDS, netlist, SPEF and SDC stay in the build folder.
+# The abstract and both timing models of the release 1.2 layout are kept in views/, and sign-off compares them
+# with each new build. GDS, netlist, SPEF and SDC stay in the build folder.
 RELEASE_VIEWS := views
 RELEASE_FILES := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib
-release-views: $(addprefix $(VIEWS)/,$(RELEASE_FILES))
+release-views: $(addprefix $(ECO_VIEWS)/,$(RELEASE_FILES))
 	@mkdir -p $(RELEASE_VIEWS)
 	cp $^ $(RELEASE_VIEWS)/
 

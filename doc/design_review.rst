@@ -300,3 +300,134 @@ timing budgets were worked through without finding others.
      - the locked bench against the reference model, which passes; how
        often a load loses its bank to the stream read in its runs was not
        counted
+
+Review of the pass signature and its ECO
+========================================
+
+The change of release 1.2 (the pass signature, STATUS[4], ID revision 0x02)
+and the plan to put it onto release 1.1's layout as a functional ECO were
+reviewed before the RTL was written, in the same way: concrete cases worked
+through the changed specification and the ECO plan, looking for faults in
+ordinary operation (N), at limits, errors and mode changes (L), and against
+the budgets (B). Each fault below was shown with its failing case and fixed as
+stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The start database is release 1.1's final layout, whose free sites
+       all hold fill (452,678 fill cells), so no new cell could be placed with
+       every start cell locked.
+     - The patch stage takes the fill out first and the final stage puts it
+       back. Sign-off's frozen comparison does not count fill.
+     - runs 21 to 24, frozen check
+   * - S2
+     - high
+     - Comparing cones as graphs against the layout would mark 10,855 of
+       17,223 registers as changed, because hold and repair buffers sit in
+       their cones, and the ECO would become a new layout.
+     - Changed registers are found by function: the equivalence checker
+       compares release 1.1's synthesized netlist with the new one, registers
+       paired by name. A one-constant change moved 5,750 endpoints in
+       structure and two in function.
+     - run 21 (107 differing points, 0 undecided); equiv on every ECO layout
+   * - S3
+     - high
+     - Joining new flops to the end of the nearest chain put about 98
+       ``clk`` flops on the ``ring_clk`` chain and ended a chain on a
+       crossing's first stage.
+     - A new flop joins the head of the nearest chain of its own clock, at
+       most 16 to a chain, so every chain keeps its end.
+     - scan-shift on the ECO netlist; check-layout's chain items
+   * - S4
+     - high
+     - Hanging 32 to 64 new flops on a start leaf buffer loads it past the
+       60 ps clock slew that sign-off allows and shifts its 14 start flops'
+       clock by about 40 ps at SS, which repair of new cells cannot undo.
+       Choosing the gate by nearness could also change function.
+     - Each new flop takes the clock or gate that the new netlist gives it,
+       through a new leaf buffer for each group of up to 12, driven from the
+       net that feeds the nearest start leaf.
+     - clocks and frozen clock_tree checks; equiv
+   * - S5
+     - medium
+     - About 100 spare flops with their clocks tied low fail the project's
+       own scan-flop count, and count as new clock sinks.
+     - One spare flop a cluster (56). check-targets skips cells named
+       ``spare_*``, and the frozen table lists the spare flops with their
+       reason.
+     - check-targets; frozen clock_tree
+   * - S6
+     - medium
+     - The plan named no ``[frozen]`` keep list or exceptions, no committed
+       views for release 1.2, no DRC of the windows that hold new cells, and
+       its stage names clashed with release 1.1's repair stage.
+     - ``signoff/posadas_clb_eco.toml`` keeps placement, pins, pin order,
+       outline and the clock tree, lists every exception with its reason, and
+       compares release 1.2's committed views. The ECO's make targets have
+       names of their own, and the DRC draws are read back for the windows
+       that hold ECO cells.
+     - whole sign-off of the ECO; DRC run
+   * - S7
+     - medium
+     - A pin list read by the floorplan would change a hashed input of
+       release 1.1's flow and put the start check at risk, and CI had no
+       new RTL to run on.
+     - The floorplan reads the list only when ``PIN_LIST`` is set, and
+       without it rebuilds release 1.1 byte for byte. CI runs the flow on the
+       patched sources (``FROM=eco``) with the list.
+     - the start check of every ECO run; CI
+   * - S8
+     - medium
+     - The power estimate of 0.2 mW left out the 64 signature flops clocked
+       each cycle, the load on the 64 record nets, glitching in the CRC trees
+       and hold buffers, which give about 0.35 to 0.55 mW.
+     - The plan gives the estimate by part, and the ECO's goal holds logic
+       power to 21.8 mW on the workload.
+     - whole sign-off of the ECO (power)
+   * - S9
+     - medium
+     - "Cleared when a pass of its kind opens" could be read as cleared by a
+       dropped pass of that kind, which would flag a good frame after a
+       repeated count pass.
+     - The interface says that a signature starts from 0 when the block opens
+       a pass of its kind and that a pass dropped whole changes neither.
+     - bench: a wrong-kind pass between the passes of a good frame
+   * - S10
+     - medium
+     - The example of STATUS[4] 0 (a cancelling pair across a cell boundary
+       failing the range check) does not hold in general: the range check
+       fails only when the cell after the one that gains the atom is empty.
+     - The example now names that condition.
+     - bench: the cancelling case with and without a range failure
+   * - S11
+     - low
+     - A frame of more than 1,024 records whose scatter pass reorders them
+       keeps two different sets of records, and the text did not say the
+       frame is then flagged.
+     - The interface says so: both passes must send the same first 1,024
+       records, in any order among themselves.
+     - bench: 1,025-record frames
+   * - S12
+     - medium
+     - With ``crc_valid`` behind the update gate it would stay high after
+       the first record, and every frame would be flagged.
+     - ``crc_valid`` and the stage valid bits run on the free clock with the
+       core reset, and only the CRC value sits behind the gate.
+     - every bench run
+   * - S13
+     - low
+     - The check in ``PHASE_FILL_WAIT`` read the signature with no cycle to
+       spare, so any further stage would lose the last record.
+     - The add is now split over three stages, and the check reads the
+       signatures when the range fill writes its last word, at least 64
+       cycles after the pass drained.
+     - bench: frames whose last record changes

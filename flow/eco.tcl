@@ -65,11 +65,16 @@ foreach net [$block getNets] {
 # route, so only the nets that change are routed again.
 global_route -start_incremental
 read_extraction $sdc_func $results/eco_in.spef
+# A functional ECO repairs hold only at ends that miss the margin, so that
+# the start layout's near-critical ends are left as they are. Otherwise the
+# repair buffers thousands of unchanged scan paths that already meet it.
+set hold_options {}
+if {[info exists ::env(FUNCTIONAL_ECO)]} { set hold_options -hold_missed_only }
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 read_extraction $sdc_shift $results/eco_in.spef
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 read_sdc $sdc_func
 global_connect
 

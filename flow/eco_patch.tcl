@@ -506,6 +506,17 @@ foreach chain $chains index [lsearch -all $chains *] {
 close $order
 global_connect
 
+# Start cells are marked dont-touch in the database, so that the repair stage
+# that follows sizes and buffers only the new logic and no start cell moves.
+set frozen_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr frozen_cells
+  }
+}
+puts "eco: $frozen_cells start cells marked dont-touch"
+
 # Record of the change
 set record [open $results/eco_changes.txt w]
 foreach inst $added {

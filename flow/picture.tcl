@@ -25,4 +25,12 @@ if {[info exists ::env(HEAT_MAP)] && $::env(HEAT_MAP) ne ""} {
   lappend options -display_option [list "Heat Maps/$::env(HEAT_MAP)" true]
 }
 
+# Optional marks: each of MARK_0, MARK_1, ... holds name patterns of cells
+# drawn in that highlight group's colour
+for {set group 0} {[info exists ::env(MARK_$group)]} {incr group} {
+  foreach pattern $::env(MARK_$group) {
+    select -type Inst -name $pattern -highlight $group
+  }
+}
+
 save_image -width $width {*}$options $::env(IMAGE)

@@ -183,7 +183,7 @@ set index 0
 foreach cluster $clusters {
   lassign $cluster unit x y
   set cluster_name [format "c%0${digits}d" $index]
-  set tie_net [odb::dbNet_create $block spare_${cluster_name}_tie]
+  set tie_net [odb::dbNet_create $block spare_${cluster_name}_low]
   set names {}
   foreach {kind master_name} $spare_kinds {
     set master [[ord::get_db] findMaster $master_name]

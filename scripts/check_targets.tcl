@@ -192,9 +192,20 @@ result [expr {$same_die && $frozen && $cell_area > 0 && $utilization >= $low && 
 
 # Scan flops
 # Only the reset synchronizers keep plain flops, since their asynchronous
-# clear has no scan twin in the kit.
+# clear has no scan twin in the kit. Spare flops are plain too, but only while
+# their clock is still tied off: one that a later change wires up must be a
+# scan flop in a chain.
+proc tied_off {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 set scan_flops 0
 set kept_flops 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -203,13 +214,16 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(DFF|ASYNC_DFF|DHL|DLL)} $master]} {
     if {[string match $scan_exclude_pattern [$inst getName]]} {
       incr kept_flops
+    } elseif {[string match spare_* [$inst getName]] && [tied_off $inst]} {
+      incr spare_flops
     } else {
       lappend plain "[$inst getName] ($master)"
     }
   }
 }
 result [expr {$scan_flops > 0 && [llength $plain] == 0}] scan_flops \
-  [format "%d scan flops, %d plain flops in reset synchronizers, %d elsewhere%s" $scan_flops $kept_flops \
+  [format "%d scan flops, %d plain flops in reset synchronizers, %d tied-off spares, %d elsewhere%s" \
+    $scan_flops $kept_flops $spare_flops \
     [llength $plain] [expr {[llength $plain] ? ": [join [lrange $plain 0 2] {, }]" : ""}]]
 
 # Clock gates

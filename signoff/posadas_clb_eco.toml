@@ -15,6 +15,8 @@ except = [
   "u_count.count_signature*", "u_count.scatter_signature*", "u_count.crc_*", "u_count.middle_*",
   "u_count.upper_term*", "u_count.high_*", "u_count.signature_bad*", "u_count.stat_signature*",
   "u_ring.signature_mismatch*", "u_ring.snapshot_signature*", "u_ring.status_copy_signature*", "eco_clock_leaf_*",
+  # spare flops, clock tied low, counted as new sinks
+  "spare_*_dff",
   # cells of the old cones of changed registers, left without a load and swept
   "u_count._3178_", "u_ring._3073_", "u_ring._3094_", "u_ring._3099_", "u_count._3176_",
   "u_count._3177_", "u_ring._3066_", "u_ring._3072_", "u_ring._3093_", "u_ring._3098_",
@@ -43,7 +45,7 @@ except = [
   "u_count._1903_", "u_count._1905_", "u_count._3123_", "u_count._3126_", "u_count._3159_",
   "u_count._3160_", "u_count._1901_", "u_count._2893_", "u_count._3124_", "u_count._3125_",
 ]
-reason = "the new registers and their leaf buffers join the clock tree as new sinks and cells, and the gates of the old cones of changed registers are swept once nothing reads them"
+reason = "the new registers and their leaf buffers join the clock tree as new sinks and cells, the spare flops count as sinks with their clock tied low, and the gates of the old cones of changed registers are swept once nothing reads them"
 
 # Modes
 [[mode]]
