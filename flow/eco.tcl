@@ -67,11 +67,25 @@ global_route -start_incremental
 read_extraction $sdc_func $results/eco_in.spef
 # A functional ECO repairs hold only at ends that miss the margin, so that
 # the start layout's near-critical ends are left as they are. Otherwise the
-# repair buffers thousands of unchanged scan paths that already meet it.
+# repair buffers thousands of unchanged scan paths that already meet it. Its
+# repairs move and place again no cell either, since a start cell must stay
+# in place.
+set setup_options {}
 set hold_options {}
-if {[info exists ::env(FUNCTIONAL_ECO)]} { set hold_options -hold_missed_only }
+set held {}
+if {[info exists ::env(FUNCTIONAL_ECO)]} {
+  set setup_options {-skip_cell_moves -skip_placing_again}
+  set hold_options {-hold_missed_only -skip_cell_moves -skip_placing_again}
+  # Sizing a new cell up shifts its dont-touch neighbours unless they are locked.
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 read_extraction $sdc_shift $results/eco_in.spef
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
@@ -90,7 +104,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $held] {
   $inst setPlacementStatus PLACED
 }
 check_placement

@@ -139,9 +139,20 @@ proc reference_net {reference} {
       return $net
     }
     port {
+      # An input port drives only its port buffer, and new loads go behind it.
       set bterm [$block findBTerm [lindex $parts 1]]
       if {$bterm eq "NULL"} { error "eco: no port [lindex $parts 1]" }
-      return [$bterm getNet]
+      set net [$bterm getNet]
+      set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else { continue }
+      }]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+          set net [[lindex [output_iterms $buffer] 0] getNet]
+        }
+      }
+      return $net
     }
     macro {
       set inst [dict get $inst_of [lindex $parts 1]]
