@@ -179,11 +179,12 @@ release-views: $(addprefix $(ECO_VIEWS)/,$(RELEASE_FILES))
 # Timing models against the neighbours' side of the port budgets, one session for each corner
 MODEL_CHECK ?= $(BUILD)/model_check
 MODEL_CHECK_RUN = SDC_FUNC=$(SDC_FUNC) WORK=$(MODEL_CHECK) sta -no_init -no_splash -exit scripts/check_model.tcl
-check-model: $(VIEWS)/$(TOP)_SS.lib $(VIEWS)/$(TOP)_FF.lib
+MODEL_VIEWS ?= $(VIEWS)
+check-model: $(MODEL_VIEWS)/$(TOP)_SS.lib $(MODEL_VIEWS)/$(TOP)_FF.lib
 	@mkdir -p $(MODEL_CHECK)
 	@failed=0; \
 	for corner in SS FF; do \
-		MODEL=$(VIEWS)/$(TOP)_$$corner.lib CORNER=$$corner $(MODEL_CHECK_RUN) || failed=1; \
+		MODEL=$(MODEL_VIEWS)/$(TOP)_$$corner.lib CORNER=$$corner $(MODEL_CHECK_RUN) || failed=1; \
 	done; \
 	[ $$failed = 0 ]
 
@@ -255,7 +256,7 @@ eco-scan-shift:
 		SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt
 
 eco-check-model:
-	$(MAKE) --no-print-directory check-model VIEWS=$(ECO_VIEWS) MODEL_CHECK=$(ECO)/model_check
+	$(MAKE) --no-print-directory check-model MODEL_VIEWS=$(ECO_VIEWS) MODEL_CHECK=$(ECO)/model_check
 
 # Whole sign-off of the release 1.2 layout, then the project's own checks of what it does not measure
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.

@@ -352,10 +352,10 @@ foreach gate $added_gates {
 }
 
 # Other new sinks are grouped by clock, and each group of up to
-# leaf_sinks flops gets a new leaf buffer beside it, on the net that feeds the
-# start leaf nearest to it. Loading a start leaf instead would slow its
-# flops and its slew.
-set leaf_sinks 12
+# leaf_sinks flops gets a new leaf buffer beside it, of the size of the start
+# leaf nearest to it and on the net that feeds that leaf. Loading a start leaf
+# instead would slow its flops and its slew.
+set leaf_sinks 8
 set domain_of [dict create]
 set groups [dict create]
 foreach clock $clocks {
@@ -386,15 +386,24 @@ foreach source [dict keys $groups] {
     set x [expr {$sum_x / [llength $group]}]
     set y [expr {$sum_y / [llength $group]}]
     set leaf_net [[[nearest $x $y [dict get $sinks_of $source]] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    # A gate that drives its flops with no leaf buffer takes one or two new
+    # flops the same way, so they keep their neighbours' clock.
+    if {$driver eq "" || ([is_gate $driver] && [llength $group] <= 2)} {
+      foreach inst $group {
+        [$inst findITerm CLK] connect $leaf_net
+      }
+      continue
+    }
     set trunk $leaf_net
     set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal] && ![is_gate [$iterm getInst]]} {
-        set driver [$iterm getInst]
-        set leaf_master [$driver getMaster]
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set trunk [$input getNet] }
-        }
+    if {![is_gate $driver]} {
+      set leaf_master [$driver getMaster]
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set trunk [$input getNet] }
       }
     }
     set buffer [odb::dbInst_create $block $leaf_master "eco_clock_leaf_$leaf_count"]
