@@ -260,7 +260,7 @@ eco-check-model:
 
 # Whole sign-off of the release 1.2 layout, then the project's own checks of what it does not measure
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.
-SIGNOFF_SCRIPTS := check-layout eco-check-targets eco-scan-shift reset-x eco-check-model check-model-bad
+SIGNOFF_SCRIPTS := check-layout eco-check-targets eco-scan-shift reset-x eco-check-model check-model-bad crc-distance
 SIGNOFF_FLAGS ?=
 signoff: functional-eco
 	$(MAKE) --no-print-directory eco-views
@@ -272,12 +272,17 @@ signoff: functional-eco
 	done; \
 	[ $$failed = 0 ]
 
+# The crc32 of the pass signature against the distance and patterns that the interface specification gives
+.PHONY: crc-distance
+crc-distance:
+	python3 tests/crc/crc_distance.py
+
 # Test
 # Steps after ci-flow need its placed design, so they are counted as failed without a run when it fails.
 test:
 	@passed=0; failed=0; placed=1; \
-	for step in function ci-flow early equiv check-layout; do \
-		if [ $$step != function ] && [ $$step != ci-flow ] && [ $$placed = 0 ]; then \
+	for step in function crc-distance ci-flow early equiv check-layout; do \
+		if [ $$step != function ] && [ $$step != crc-distance ] && [ $$step != ci-flow ] && [ $$placed = 0 ]; then \
 			echo "FAIL $$step (not run: no placed design)"; failed=$$((failed + 1)); continue; \
 		fi; \
 		echo "== $$step"; \
