@@ -9,14 +9,97 @@ straight through the block from west to east, so copies placed in a row abut
 bus to bus. What the block does at its ports is given in the interface
 specification, and how it is built in the Posadas-CLB specification.
 
-The layout and every view below were built in run 18, the whole sign-off of
-release 1.1's layout, and every figure we measured on them names that run,
-power and static drop included.
+Release 1.2 is release 1.1's layout with the pass signature patched in as a
+functional ECO. The layout and every view below come from that ECO (run 21),
+and every figure we measured on them names its run, power and static drop
+included. Release 1.1 stays reproducible from commit 3a42327.
+
+Changes in release 1.2
+======================
+
+What software and the chip see:
+
+* ID reads 0xC1B0020C at 12 match units (revision 0x02; releases 1.0 and
+  1.1 read 0x01).
+* A frame whose scatter pass carries different records from its count pass
+  is flagged bad, as the other causes are, even when the record counts and
+  the range check agree. The sender must therefore send the same records in
+  both passes, in any order. The interface specification gives the rule and
+  what it detects and misses (section Pass signature).
+* STATUS[4] gives the cause of the last frame flagged bad: 1 when its two
+  signatures differed.
+* Pins, pin order, outline, the supply pins and the bus pins are those of
+  release 1.1, shape for shape (sign-off's frozen check), and the LEF is
+  byte for byte release 1.1's.
+* The scan chains are longer (see Scan), and chain 0 no longer inverts.
+* Throughput, latency, the other registers and every port's function are
+  unchanged.
+
+The timing models change only a little, since no port path was patched
+except the read data of the ring. The latest clock-tree path of ``clk`` is
+19.8 ps later at SS (283.1 ps) and 7.4 ps later at FF (163.2 ps), because
+the new flops of the signature under the count unit's update gate are the
+latest sinks. Its earliest path is unchanged. ``make check-model`` counts the
+port budgets from the midpoint of the two, which moves by 9.9 ps at SS and
+3.7 ps at FF, so its margins move by about that much in one direction or the
+other, although only 140 of 17,070 registers are new and their mean hardly
+moves. Every group still
+passes at both corners:
+
+========  ==================  =================  ==================  =================
+Group     SS setup (ps)       SS hold (ps)       FF setup (ps)       FF hold (ps)
+          1.1, 1.2            1.1, 1.2           1.1, 1.2            1.1, 1.2
+========  ==================  =================  ==================  =================
+atom in   +160.4, +159.2      +59.1, +60.9       +325.3, +321.3      +26.0, +21.3
+pair out  +183.6, +173.0      +60.9, +70.3       +304.5, +300.5      +33.1, +34.2
+bus in    +336.4, +326.0      +47.0, +56.4       +452.4, +448.5      +17.8, +21.3
+bus out   +289.4, +298.5      +75.9, +65.8       +427.1, +430.3      +35.4, +31.8
+ring in   +5,010.5, +5,008.5  +42.1, +43.2       +5,331.0, +5,330.1  +13.6, +14.2
+ring out  +5,472.2, +5,471.3  +80.8, +80.1       +5,588.8, +5,588.2  +37.2, +36.8
+scan      +197.7, +173.3      +51.3, +70.2       +327.4, +323.6      +19.4, +29.0
+========  ==================  =================  ==================  =================
+
+Spare cells
+-----------
+
+The ECO placed 504 spare cells in 56 clusters for later metal-only changes.
+Every cluster holds one each of NAND2x1, NOR2x1, INVx2, XOR2x1, AO22x1 (a
+2:1 mux with the cluster's inverter), BUFx2, BUFx4 and DFFHQNx1, all LVT,
+named ``spare_cNN_nand2``, ``_nor2``, ``_inv``, ``_xor2``, ``_ao22``,
+``_buf2``, ``_buf4`` and ``_dff``, and a TIELOx1 (``spare_cNN_tie``) whose
+net ``spare_cNN_low`` ties every input of the cluster, the flop's clock
+included. Outputs are open. The clusters lie on a grid of 18.9 by 20.0 um
+over the standard cells, clear of the memories, the bank channels, the bus
+columns and the register file's region, and four more sit at the match
+units (east and west), the count unit and the stream engine. The spare flop
+is not a scan flop and is in no chain, so a change that uses it must add it
+to a chain. Centres, from the ECO's ``spares.txt``:
+
+=========================  =========================  =========================  =========================
+Cluster, x, y (um)         Cluster, x, y (um)         Cluster, x, y (um)         Cluster, x, y (um)
+=========================  =========================  =========================  =========================
+c00 11.6, 12.2             c01 30.5, 12.2             c02 49.4, 12.2             c03 68.2, 12.2
+c04 87.1, 12.2             c05 106.0, 12.2            c06 124.9, 12.2            c07 143.8, 12.2
+c08 162.7, 12.2            c09 181.5, 12.2            c10 200.4, 12.2            c11 219.3, 12.2
+c12 11.6, 32.1             c13 30.5, 32.1             c14 49.4, 32.1             c15 68.2, 32.1
+c16 87.1, 32.1             c17 143.8, 32.1            c18 162.7, 32.1            c19 181.5, 32.1
+c20 200.4, 32.1            c21 219.3, 32.1            c22 204.8, 44.6 (m. east)  c23 24.8, 44.9 (m. west)
+c24 11.6, 52.1             c25 49.4, 52.1             c26 68.2, 52.1             c27 87.1, 52.1
+c28 143.8, 52.1            c29 162.7, 52.1            c30 181.5, 52.1            c31 219.3, 52.1
+c32 11.6, 112.0            c33 30.5, 112.0            c34 49.4, 112.0            c35 68.2, 112.0
+c36 87.1, 112.0            c37 124.9, 112.0           c38 162.7, 112.0           c39 181.5, 112.0
+c40 200.4, 112.0           c41 219.3, 112.0           c42 105.6, 114.3 (count)   c43 134.8, 114.4 (stream)
+c44 11.6, 132.0            c45 30.5, 132.0            c46 49.4, 132.0            c47 68.2, 132.0
+c48 87.1, 132.0            c49 106.0, 132.0           c50 124.9, 132.0           c51 143.8, 132.0
+c52 162.7, 132.0           c53 181.5, 132.0           c54 200.4, 132.0           c55 219.3, 132.0
+=========================  =========================  =========================  =========================
+
+
 
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/posadas_clb/views/`` from the
+``make eco-views`` writes every view into ``build/eco/views/`` from the ECO's
 final layout. ``make release-views`` copies the abstract and both timing
 models into ``views/``, where they are committed, and every whole sign-off
 compares the committed copies with the ones it has just built.
@@ -37,8 +120,8 @@ parasitics        ``posadas_clb_SS.spef``,                    extracted wires, f
                   ``posadas_clb_FF.spef``
 constraints       ``posadas_clb_func.sdc``,                   each mode, as read on the final layout
                   ``posadas_clb_shift.sdc``
-scan chain order  ``build/posadas_clb/pnr/scan_chains.txt``   each chain's flops from ``scan_in`` to
-                                                              ``scan_out``, written by the place stage
+scan chain order  ``build/eco/pnr/scan_chains.txt``           each chain's flops from ``scan_in`` to
+                                                              ``scan_out``, written by the ECO patch
 ================  ==========================================  ==========================================
 
 The timing models cover the functional mode only and hold no driver of the
@@ -260,23 +343,28 @@ and the last node's ``ring_out`` returns to the ring controller. Each node
 adds one ``ring_clk`` register stage. A request is executed by the node whose
 position in the chain equals its hop count, counting the first node as 0, so
 the chip's ring order fixes each binner's hop. All four binners read the same
-ID (0xC1B0010C at 12 match units), and software tells them apart by hop.
+ID (0xC1B0020C at 12 match units in release 1.2), and software tells them
+apart by hop.
 
 Scan
 ====
 
 The block has 30 chains, with ``scan_in[29:0]`` on the north edge and
 ``scan_out[29:0]`` on the south. Every flop is a scan flop except the nine
-flops of the three reset synchronizers, which gives 17,214 scan flops. No
-chain mixes clocks.
+flops of the three reset synchronizers and the 56 spare flops, which gives
+17,354 scan flops in release 1.2. No chain mixes clocks. The ECO put its 140
+new flops at the heads of ten chains.
 
 ============  =====  ===============  ==================================================
 Clock         Flops  At ``scan_out``  Chains
 ============  =====  ===============  ==================================================
-``ring_clk``  289    inverted         0
-``clk``       583    inverted         3, 6, 8, 11, 14, 16, 19, 22, 24, 27, 29
-``clk``       584    true             1, 2, 4, 5, 7, 9, 10, 12, 13, 15, 17, 18, 20, 21,
-                                      23, 25, 26, 28
+``ring_clk``  290    true             0
+``clk``       583    inverted         3, 16, 19, 22, 24, 27, 29
+``clk``       584    true             1, 2, 4, 5, 15, 17, 18, 20, 21, 23, 25, 26, 28
+``clk``       596    true             6
+``clk``       597    inverted         14
+``clk``       599    inverted         8, 11
+``clk``       600    true             7, 9, 10, 12, 13
 ============  =====  ===============  ==================================================
 
 The ASAP7 scan flop has only a QN output, so every flop inverts the data
@@ -284,14 +372,16 @@ shifted through it. Pattern generation must take the inversion from the
 netlist and the chain order from ``scan_chains.txt``.
 
 Shift runs both clocks at 10 ns with ``scan_en`` high, and the longest chain
-loads in 584 cycles (5.84 us). ``scan_en`` drives the scan enable of every
+loads in 600 cycles (6.00 us). ``scan_en`` drives the scan enable of every
 flop and the test enable of all 371 clock gates through a buffer tree inside
 the block, and it must be held low in functional mode. The constraints fix it
 by case analysis in both modes, so no path from it is timed and the models
-hold no arc for it. Driven by a BUFx4, it reaches the last of its 17,585 pins
-1,964.3 ps after the block's pin at SS, without derate (run 18). The tester
-must change it at least that long, plus the flops' setup, before the next
-edge of either clock. No capture at 1.0 GHz right after ``scan_en`` falls is
+hold no arc for it. Driven by a BUFx4, it reached the last of its 17,585 pins
+1,964.3 ps after the block's pin at SS, without derate, in release 1.1 (run
+18). The ECO hangs the scan enables of its 140 new flops on the nearest
+branch of that tree, and the delay was not measured again, so the tester
+should leave it a margin over that figure, plus the flops' setup, before the
+next edge of either clock. No capture at 1.0 GHz right after ``scan_en`` falls is
 constrained.
 
 Power and static drop
