@@ -272,10 +272,24 @@ signoff: functional-eco
 	done; \
 	[ $$failed = 0 ]
 
-# The crc32 of the pass signature against the distance and patterns that the interface specification gives
-.PHONY: crc-distance
+# The crc32 of the pass signature against the distance and patterns that the interface specification gives;
+# the same script with another polynomial must fail
+.PHONY: crc-distance eco-mutants
 crc-distance:
 	python3 tests/crc/crc_distance.py
+	@mkdir -p $(ECO)
+	@if python3 tests/crc/crc_distance.py --poly 1EDC6F41 > $(ECO)/crc_wrong_polynomial.log 2>&1; then \
+		echo "crc_distance.py passed a wrong polynomial"; exit 1; fi
+	@echo "crc_distance.py fails with a wrong polynomial, as it must"
+
+# Mutants of the release 1.2 logic against the testbench, outside CI (about 15 minutes on four jobs)
+ECO_MUTANTS_SRC := $(ECO)/mutants_src
+eco-mutants: $(ECO_SRC)/design.json
+	rm -rf $(ECO_MUTANTS_SRC)
+	mkdir -p $(ECO_MUTANTS_SRC)
+	cp -r $(ECO_SRC)/. $(ECO_MUTANTS_SRC)/
+	cp --parents -r doc constraints signoff/posadas_clb.limits.toml $(ECO_MUTANTS_SRC)/
+	python3 tests/eco_mutants/run_mutants.py --source $(ECO_MUTANTS_SRC) --work $(ECO)/mutants --jobs 4
 
 # Test
 # Steps after ci-flow need its placed design, so they are counted as failed without a run when it fails.

@@ -204,8 +204,8 @@ DROPS[15:0], and a dropped record's ``atom_last`` still ends its pass.
   (GRID bit 24) set, records are dropped up to and including the next
   ``atom_last``, and the block then expects a count pass.
 
-A frame is flagged bad when its scatter pass has a different number of records
-from its count pass, when its end offsets (defined below) decrease in cell
+A frame is flagged bad when its scatter pass keeps a different number of
+records from its count pass, when its end offsets (defined below) decrease in cell
 order, when its last end offset differs from the record count, or when the
 signatures of its two passes differ (see Pass signature). A bad frame streams
 nothing, sends exactly one beat with ``pair_mask`` 0 and ``pair_last`` 1, and
@@ -270,7 +270,8 @@ XOR pattern of bits 5, 19, 20, 24, 27, 36, 54 and 55 changes crc32 in bit 31
 alone, so it adds 2^31 to the signature whichever record it is applied to.
 Applied to two records of the scatter pass, it adds 2^32, which is 0, and the
 frame is not flagged. Those bits are x[5], y[1], y[2], y[6], y[9], z[0] and
-index[1:0], so the atoms move by a few units and may stay in their cells,
+index[1:0], so the atoms move by up to 32 units in x, 582 in y and 1 in z and
+may stay in their cells,
 and the frame is then streamed with the changed records.
 
 Passes that differ but pass every check are streamed as the banks hold them.
@@ -529,7 +530,7 @@ STATUS[4] gives the cause of the last frame flagged bad. It changes only on the
 signatures differed and to 0 if they were equal, whatever other cause flagged
 it. A snapshot that shows a bad-frame count therefore shows the cause of the
 last one counted. A core reset clears the bit with the counters. Example: a
-frame whose scatter pass changes one record's x bit and also drops a record
+frame whose scatter pass changes one record's x bit and also leaves out a record
 counts one bad frame with STATUS[4] 1. A later frame whose signatures agree
 but whose range check fails counts a bad frame with STATUS[4] 0. That takes
 records that cancel in the signature and also change cells, for example the

@@ -1044,10 +1044,15 @@ the rest on ``clk``). The runs:
        write before the drain, refused sets, then a set requested with four
        frames queued back to back, which must hold off the third frame's
        count pass and reach it within 8 cycles of the drain
-   * - sizes
+      * - sizes, signature
      - frames of 1, 1,024 and 1,025 records, passes of the wrong kind,
        mismatched passes (record counts, one and two atoms moved across a cell
-       boundary)
+       boundary), then from release 1.2 equal-count passes with other records
+       (a coordinate bit, the index, atoms moved or swapped across cells, a
+       record copied over another), scatter passes that must pass (shuffled,
+       over 1,024 records, a wrong-kind pass between), cancelling changes,
+       STATUS[4] through bad frames of each cause and after a core reset, and
+       ID
    * - core_reset
      - core reset in each pass and in the stream, ``rst_n`` asserted and
        released 10 ps before an edge with ``atom_valid`` and ``pair_ready``

@@ -355,7 +355,7 @@ index 819aa8a..278f6e6 100644
        "+test=ring_reset",
        "+test=frame_start,ring",
 diff --git a/tb/posadas_clb_model.sv b/tb/posadas_clb_model.sv
-index 292a134..640ba21 100644
+index 292a134..cb0b711 100644
 --- a/tb/posadas_clb_model.sv
 +++ b/tb/posadas_clb_model.sv
 @@ -5,6 +5,13 @@ package posadas_clb_model_pkg;
@@ -381,7 +381,7 @@ index 292a134..640ba21 100644
 +  endfunction
 +
 +  // crc32 of records and its sums. These are class methods because the simulator inlines a
-+  // package function at every call, and the testbench calls them from many places.
++  // package function at every call, which made the testbench too large to compile.
 +  class record_crc;
 +
 +    // crc32 of zlib over the eight bytes of a record, atom_data[7:0] first
@@ -475,7 +475,7 @@ index 292a134..640ba21 100644
        foreach (running[c]) end_offset[c] = running[c];
  
 -      // range check
-+      // range check and signatures; STATUS[4] takes the cause of each bad frame
++      // range check and signatures
        result.bad = scattered.size() != counted.size();
        for (int c = 1; c < CELLS; c++)
          if (end_offset[c] < end_offset[c-1]) result.bad = 1;
@@ -526,7 +526,7 @@ index 292a134..640ba21 100644
        return (c == 0) ? 0 : end_offset[c-1];
      endfunction
 diff --git a/tb/posadas_clb_tb.sv b/tb/posadas_clb_tb.sv
-index 8b174f9..e86c64d 100644
+index 8b174f9..7eadd1f 100644
 --- a/tb/posadas_clb_tb.sv
 +++ b/tb/posadas_clb_tb.sv
 @@ -347,6 +347,8 @@ module posadas_clb_tb;
@@ -574,7 +574,7 @@ index 8b174f9..e86c64d 100644
      rst_n = 1'b1;
      ring_read(REG_ID, value);
 -    if (value[31:8] !== 24'hC1B001) fail($sformatf("ID reads %h", value));
-+    if (value[31:8] !== id_word(0)[31:8]) fail($sformatf("ID reads %h", value));
++    if ({value[31:8], 8'h00} !== id_word(0)) fail($sformatf("ID reads %h", value));
      match_units = value[7:0];
      if (match_units < 6 || match_units > 12) fail($sformatf("ID gives %0d match units", match_units));
      model.match_units = match_units;
@@ -598,7 +598,7 @@ index 8b174f9..e86c64d 100644
          break;
        end
      send_frame(base, moved);
-@@ -1602,6 +1608,321 @@ module posadas_clb_tb;
+@@ -1602,6 +1608,325 @@ module posadas_clb_tb;
      check_status("sizes end");
    endtask
  
@@ -862,17 +862,21 @@ index 8b174f9..e86c64d 100644
 +          mismatch = '{0, 1};
 +        end
 +
-+        // An atom into the last cell of the row, whose next cell is empty, with the signature
-+        // kept: the range check alone. Then the same move with the signature changed.
++        // Flagged without the signature: an extra record whose crc32 is 0, which only the
++        // record count sees, and an atom into the last cell of the row, whose next cell is
++        // empty, with the signature kept. Then the same move with the signature changed.
 +        5: begin
-+          what = "range check alone";
++          what = "record count or range check alone";
++          changed = base;
++          changed.push_back(atom_with_crc(cfg, row + 1, 32'h0));
++          send_frame(base, changed);
 +          changed = base;
 +          move_atom(cfg, changed, first_in_cell(cfg, changed, row + 1, 0), row + 3);
 +          other = changed;
 +          cancel_signature(cfg, base, changed, first_in_cell(cfg, changed, row, 0));
 +          send_frame(base, changed);
-+          bad = '{1};
-+          mismatch = '{0};
++          bad = '{1, 1};
++          mismatch = '{0, 0};
 +        end
 +        6: begin
 +          what = "range check and signature";
@@ -920,7 +924,7 @@ index 8b174f9..e86c64d 100644
    task automatic run_core_reset();
      grid_config_t cfg;
      grid_config_t other;
-@@ -1745,7 +2066,7 @@ module posadas_clb_tb;
+@@ -1745,7 +2070,7 @@ module posadas_clb_tb;
      ring_reset_pulse(4);
      ticket = ring_post(ring_flit(0, 0, REG_ID, '0));
      ring_wait(ticket, back, lost);
@@ -929,7 +933,7 @@ index 8b174f9..e86c64d 100644
      ring_read(REG_GRID, value);
      if (value !== '0) fail("GRID survived the ring reset");
      ring_read(REG_THRESHOLD, value);
-@@ -1833,7 +2154,7 @@ module posadas_clb_tb;
+@@ -1833,7 +2158,7 @@ module posadas_clb_tb;
      ring_reset_pulse(3, 0.010);
      foreach (tickets[i]) begin
        ring_wait(tickets[i], back, lost);
@@ -938,7 +942,7 @@ index 8b174f9..e86c64d 100644
      end
      write_shadow(model.active);
      wait_idle();
-@@ -1904,7 +2225,7 @@ module posadas_clb_tb;
+@@ -1904,7 +2229,7 @@ module posadas_clb_tb;
        ring_wait(tickets[i], back, lost);
        if (lost) continue;
        if (address[i] == REG_FRAMES) want = {model.bad_frames[15:0], frames_ended[15:0]};
@@ -947,7 +951,7 @@ index 8b174f9..e86c64d 100644
        if (back[31:0] === want) begin
          copied = 1;
        end else if (back[31:0] !== '0 || copied) begin
-@@ -1969,7 +2290,7 @@ module posadas_clb_tb;
+@@ -1969,7 +2294,7 @@ module posadas_clb_tb;
          ring_read(a[7:0], value);
          if (value !== original[a]) fail($sformatf("register %0d changed from %h to %h after a write", a, original[a], value));
        end
@@ -956,7 +960,7 @@ index 8b174f9..e86c64d 100644
  
      // unused addresses
      for (int i = 0; i < 24; i++) begin
-@@ -2330,6 +2651,7 @@ module posadas_clb_tb;
+@@ -2330,6 +2655,7 @@ module posadas_clb_tb;
          "backpressure": run_backpressure();
          "config": run_config();
          "sizes": run_sizes();

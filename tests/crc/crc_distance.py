@@ -122,8 +122,8 @@ def main():
 
     # Two weight-5 patterns with one syndrome make an unseen change of 10 bits, and each such
     # change splits into 126 of these pairs.
-    ordered = np.sort(values)
-    pairs = int((ordered[1:] == ordered[:-1]).sum())
+    _, repeats = np.unique(values, return_counts=True)
+    pairs = int((repeats * (repeats - 1) // 2).sum())
     if not failures:
         print(f'note: {pairs} pairs of weight-5 patterns share a syndrome, so {pairs // 126} changes of 10 bits go unseen')
 
