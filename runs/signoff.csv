@@ -21,3 +21,26 @@ posadas_clb,setup_slack_ns,0.106927
 posadas_clb,synth_cells,48180
 posadas_clb,timed_endpoints,71708
 posadas_clb,wire_length_um,507713
+posadas_clb_eco,bench_count_records_per_kcycle,1000
+posadas_clb_eco,bench_credit_stall_cycles,99
+posadas_clb_eco,bench_cycles,27583
+posadas_clb_eco,bench_pair_tests_per_kcycle,11749
+posadas_clb_eco,bench_pair_tests_poisson_per_kcycle,5228
+posadas_clb_eco,bench_pair_tests_threshold0_per_kcycle,11845
+posadas_clb_eco,bench_records_per_kcycle,1000
+posadas_clb_eco,bench_scatter_records_per_kcycle,1001
+posadas_clb_eco,bench_scatter_stall_permille,77
+posadas_clb_eco,cell_area_um2,11407.2
+posadas_clb_eco,core_area_um2,31690
+posadas_clb_eco,die_area_um2,33291.7
+posadas_clb_eco,excepted_endpoints,792
+posadas_clb_eco,exceptions,10
+posadas_clb_eco,hold_slack_ns,0.009385
+posadas_clb_eco,logic_power_mw,21.9018
+posadas_clb_eco,max_delays_ns,1
+posadas_clb_eco,period_ns,1
+posadas_clb_eco,power_mw,78.1767
+posadas_clb_eco,setup_slack_ns,0.106918
+posadas_clb_eco,synth_cells,48995
+posadas_clb_eco,timed_endpoints,72268
+posadas_clb_eco,wire_length_um,522035
