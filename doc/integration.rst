@@ -201,25 +201,28 @@ tree of ``clk``.
 The timing models give the clock tree delay from each clock pin as its
 earliest and latest clock pin inside, for the rising edge. The table gives
 them with the pin driven by a BUFx4, as the block's own constraints assume,
-beside the mean over the registers measured on the layout without derate
-(16,931 registers on ``clk`` and 292 on ``ring_clk``). Delays are in ps, all
-from run 18.
+beside the mean over the registers measured on release 1.1's layout without
+derate (16,931 registers on ``clk`` and 292 on ``ring_clk``, run 18). The
+models are release 1.2's (run 21). Delays are in ps.
 
 ============  ======  ========  ======  ========  ===============  ===============
 Clock         Corner  Earliest  Latest  Midpoint  Registers' mean  Pin capacitance
 ============  ======  ========  ======  ========  ===============  ===============
-``clk``       SS      218.5     263.3   240.9     239.5            14.0 to 14.3 fF
-``clk``       FF      126.1     155.8   141.0     135.8            14.3 to 14.6 fF
-``ring_clk``  SS      124.7     141.3   133.0     133.7            5.6 to 5.9 fF
-``ring_clk``  FF      72.7      82.9    77.8      77.1             5.8 to 6.1 fF
+``clk``       SS      218.5     283.1   250.8     239.5            14.0 to 14.3 fF
+``clk``       FF      126.1     163.2   144.7     135.8            14.3 to 14.6 fF
+``ring_clk``  SS      125.2     142.4   133.8     133.7            5.6 to 5.9 fF
+``ring_clk``  FF      72.9      83.5    78.2      77.1             5.8 to 6.1 fF
 ============  ======  ========  ======  ========  ===============  ===============
 
 The chip treats each clock pin as a sink with a fixed insertion delay and
 balances its tree so that the block's registers take each edge with the
 neighbours' registers. We recommend balancing to the registers' mean, because
-the port budgets count from it. The models give no mean, so ``make
-check-model`` takes the midpoint instead. The two differ by at most 5.2 ps
-(``clk`` at FF), which moves the margins below by no more than that.
+the port budgets count from it. The models give no mean, so ``make check-model`` takes the midpoint instead.
+In release 1.1 the two differed by at most 5.2 ps. In release 1.2 the
+latest path is a new sink of the ECO, so the midpoint lies 11.3 ps above
+release 1.1's mean at SS and 8.9 ps at FF, while the 140 new registers move
+the mean itself by about 0.2 ps by our estimate (not measured again). The margins below count from the midpoint, so each can be off by about that
+much in either direction.
 
 Port budgets
 ============
@@ -245,20 +248,22 @@ scan ports, shift mode          4.0 ns of 10 ns             0 ps
 ``make check-model`` puts the neighbours' side of each budget around the
 timing models, one corner a session, with 30 ps of setup and 10 ps of hold
 uncertainty on ``clk``, 300 ps of setup uncertainty on ``ring_clk`` and 5% OCV
-on the insertion delay. Run 18 gave the worst slack below, in ps. No port
+on the insertion delay. On release 1.2's models (run 21) it gives the worst
+slack below, in ps, and release 1.1's figures stand beside them in Changes in
+release 1.2. No port
 group's path passes through an SRAM, so none of these figures rests on the
 memories' views.
 
 ========  =====  ========  =======  ========  =======
 Group     Ports  SS setup  SS hold  FF setup  FF hold
 ========  =====  ========  =======  ========  =======
-atom in   68     +160.4    +59.1    +325.3    +26.0
-pair out  49     +183.6    +60.9    +304.5    +33.1
-bus in    256    +336.4    +47.0    +452.4    +17.8
-bus out   256    +289.4    +75.9    +427.1    +35.4
-ring in   48     +5,010.5  +42.1    +5,331.0  +13.6
-ring out  48     +5,472.2  +80.8    +5,588.8  +37.2
-scan      60     +197.7    +51.3    +327.4    +19.4
+atom in   68     +159.2    +60.9    +321.3    +21.3
+pair out  49     +173.0    +70.3    +300.5    +34.2
+bus in    256    +326.0    +56.4    +448.5    +21.3
+bus out   256    +298.5    +65.8    +430.3    +31.8
+ring in   48     +5,008.5  +43.2    +5,330.1  +14.2
+ring out  48     +5,471.3  +80.1    +5,588.2  +36.8
+scan      60     +173.3    +70.2    +323.6    +29.0
 ========  =====  ========  =======  ========  =======
 
 The hold margins at FF are what the chip may leave as clock skew between a
@@ -279,8 +284,9 @@ with the bank row (y 58.050 to 99.900 um). The long run over the banks
 therefore lies between the two stages, and each port sees only the short hop
 to its column.
 
-The timing models give the figures below for the worst bit, with the pins
-driven by a BUFx4 and each output loaded with 10 fF (run 18). The first two
+Release 1.1's timing models gave the figures below for the worst bit, with the
+pins driven by a BUFx4 and each output loaded with 10 fF (run 18). The bus's
+paths are untouched by the ECO of release 1.2. The first two
 columns count from the edge at the block's ``clk`` pin, as the Liberty does.
 The last two count from the registers' edge with the tree balanced to the
 registers' mean, which is the pin's edge plus 239.5 ps (SS) or 135.8 ps (FF).
@@ -387,11 +393,11 @@ constrained.
 Power and static drop
 =====================
 
-Power on the workload run is 77.6 mW at TT (run 18): 56.3 mW in the memories
+Power on the workload run is 78.2 mW at TT (run 22): 56.3 mW in the memories
 (their Liberty figures with 3 mW a bank and 4 mW for the count memory added)
-and 21.3 mW of logic, of which the clock network takes 5.1 mW, the flops
-10.2 mW and the other cells 6.0 mW. Release 1.0 drew 81.3 mW, with 25.0 mW of
-logic.
+and 21.9 mW of logic, of which the clock network takes 5.2 mW, the flops
+10.4 mW and the other cells 6.3 mW. Release 1.1 drew 77.6 mW with 21.3 mW of
+logic, and release 1.0 81.3 mW with 25.0 mW.
 
 The static drop limit is 3% of the supply on each rail (21 mV at 0.7 V),
 counted from the bumps to the cells. The drops of the chip's grid and of the
@@ -400,7 +406,7 @@ the chip 2% from the bumps to those pins, the drop along the M9 straps
 included.
 
 =======  ================================  ===============  =======================================
-Rail     Block, from its M9 pins (run 18)  Block's share    Left for the chip, bumps to the M9 pins
+Rail     Block, from its M9 pins (run 22)  Block's share    Left for the chip, bumps to the M9 pins
 =======  ================================  ===============  =======================================
 ``VDD``  0.56% (3.9 mV)                    1% (7 mV)        2.44%
 ``VSS``  0.45% (3.1 mV)                    1% (7 mV)        2.55%

@@ -1140,8 +1140,11 @@ when its inputs change.
    * - route
      - incremental global routing, then detailed routing of the new and
        changed nets
-   * - repair
-     - setup and hold repair on extracted parasitics, on new cells only
+      * - repair
+     - setup and hold repair on extracted parasitics. The patch marks every
+       start cell dont-touch, the repair holds them locked and moves no cell,
+       and hold is repaired only at ends that miss the margin, so that the
+       start layout's own near-critical ends keep their buffers
    * - final
      - fill, GDS and the hand-off views, as in the full flow
 
@@ -1163,8 +1166,9 @@ snapshot and its copy in the ring node (STATUS[4]), and in the ring's read
 data (ID and STATUS).
 
 A cone is copied gate by gate with new instance and net names (prefix
-``eco_``). Its leaves connect to the nets that the start database's registers,
-ports and macros already drive, and its output to the register's data pin.
+``eco_``). Its leaves connect to the nets that the start database's
+registers, ports and macros already drive (behind a port's input buffer),
+and its output to the register's data pin.
 Gates of the start database whose outputs drive nothing after that are
 removed, repeatedly, which takes out the old cones of changed registers. Each
 removed cell is listed under ``except`` of the ``[frozen]`` table with its
@@ -1179,9 +1183,10 @@ count unit lies in the north band beside the count memory, which starts at
 about 45% utilization, so the cones find free sites within a few microns.
 
 The clock tree keeps its cells and places. New flops are grouped by the clock
-or clock gate that the new netlist gives them, and each group of up to 12
+or clock gate that the new netlist gives them, and each group of up to 8
 flops gets a new leaf buffer of its own, of the size of the nearest start
-leaf and driven from the net that feeds it. Hanging the flops on a start leaf
+leaf and driven from the net that feeds it. One or two new flops of a gate
+that drives its flops with no leaf buffer join the gate's own net. Hanging the flops on a start leaf
 instead would load it past the 60 ps clock slew that sign-off allows and
 move its flops' clock by tens of picoseconds, which the ECO's hold repair could
 not undo. Each added flop and leaf buffer is listed under ``except``.

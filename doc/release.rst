@@ -9,6 +9,53 @@ of every home cell past twelve match units and sends the passing pairs on a
 two-lane pair link. A 256-bit force-return bus crosses it through two register
 stages, and a register ring on its own clock carries configuration and status.
 
+Release 1.2
+===========
+
+Release 1.2 adds the pass signature to release 1.1's routed layout as a
+functional ECO. Each pass sums the CRC-32 of the records it keeps, a frame
+whose scatter signature differs from its count signature is flagged bad,
+STATUS[4] gives that cause, and ID's revision is 0x02. Releases 1.0 and 1.1
+stay reproducible from their commits, ef0c43b and 3a42327.
+
+* The frozen RTL, testbench and flow of release 1.1 rebuild its final layout
+  byte for byte, and the change is a patch in ``eco/`` that make applies to a
+  copy. ``make functional-eco`` holds the start to release 1.1's final DEF,
+  finds the 107 registers whose next state changed with the equivalence
+  checker, copies their fan-in cones into the layout, sweeps the 130 cells of
+  the old cones, places the new cells in free sites with every start cell
+  locked, hangs the new flops on new clock leaves and at the heads of the
+  scan chains, places 504 spare cells in 56 clusters, routes the changed nets
+  and repairs only the new logic.
+* No start cell moved or was resized, and pins, pin order, outline and the
+  clock tree are release 1.1's except for the listed new sinks and leaves
+  (sign-off's frozen check).
+* The signature's add is split into three segments a cycle apart, because a
+  one-cycle 32-bit add missed the clock once placed. The check reads the
+  signatures at the end of the range fill.
+* Sign-off of the ECO layout (run 22): setup +106.9 ps at SS and hold
+  +9.4 ps at FF, as in release 1.1; static drop 0.56% on ``VDD``; 48,872
+  logic cells; LVS clean and no DRC marker beyond the stock classes on
+  sign-off's draw; equiv and rtl proved against the new netlist and RTL;
+  coverage 100% and mutants 27 of 30 and 20 of 20, with 18 of 18 of the
+  project's mutants of the new logic caught (``make eco-mutants``).
+* Logic power on the workload is 21.90 mW, 0.60 mW above release 1.1 and
+  0.10 mW beyond the 0.5 mW that the ECO was to keep to. The new CRC and
+  adder cells take 0.24 mW, the 140 new flops 0.21 mW and the 20 new clock
+  leaves 0.09 mW (run 22 gives the reason by part).
+* The from-RTL flow that CI runs through placement uses the new RTL and
+  places every pin from a committed list at release 1.1's place, and
+  check-layout fails on any pin that leaves it.
+
+The chip sees the new ID, STATUS[4] and bad-frame cause, the same pins and
+LEF, timing models whose latest ``clk`` insertion is 19.8 ps later at SS, and
+longer scan chains, as the integration notes describe.
+
+Sign-off of release 1.2
+-----------------------
+
+TABLE_12
+
 Release 1.1
 ===========
 

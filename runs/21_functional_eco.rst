@@ -88,8 +88,8 @@ Result
      - ECO
    * - cells added, removed, resized, moved
      -
-     - 1,182 added (1,000 copied cells, 140 flops and 20 clock leaf buffers
-       in the patch, then 19 hold and 3 slew buffers in the repair, which
+     - 1,183 added (1,000 copied cells, 140 flops and 20 clock leaf buffers
+       in the patch, then 19 hold and 4 other buffers in the repair, which
        also sized 31 new cells), 130 removed, no start cell resized or
        moved; 504 spare cells in 56 clusters
    * - nets routed again

@@ -218,6 +218,29 @@ the standard-cell area without macros.
      - 0
      - 11,197
      - 20_drc_seeds.rst, 20_drc_windows.txt
+   * - 21 the pass signature as a functional ECO, attempts on its add and
+       on the ECO's own faults
+     - d701a23 to e236c73
+     - ECO to GDS, sign-off checks by group
+     - +92.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     -
+     - 11,407
+     - 21_functional_eco.rst, 21_eco_map.png
+   * - 22 whole sign-off of the ECO layout, figures recorded
+     - 329a3e6
+     - GDS, SIGNOFF FAIL on the logic power goal alone (21.90 mW against
+       21.8), then the goal records the figure with its reason
+     - +106.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 11,407
+     - 22_whole_signoff.rst, 22_signoff_excerpt.txt
+ROWS_23_24
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
