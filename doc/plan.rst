@@ -1202,13 +1202,15 @@ Spare cells
 
 The ECO also places spare cells for later metal-only changes, about 1% of the
 logic cells (about 500). Each cluster holds NAND2, NOR2, INV, XOR2, an AO22
-(a 2:1 mux with an inverter of the cluster), buffers and two flops. Inputs are
-tied low through a tie cell of the cluster, and outputs are left open. The
-spare flops are non-scan ``DFFHQN`` flops with data and clock tied low, so
-they join no chain and no clock tree, and scan and the chain lengths are
-unchanged. The scan check of the project's own skips cells named ``spare_*``,
-and a later change that uses a spare flop must put it in a chain. Clusters are spread over the logic on a grid, with one each at the
-match array, the count unit and the stream engine. The integration notes list
+(a 2:1 mux with an inverter of the cluster), two buffers and one flop. Inputs
+are tied low through a tie cell of the cluster, and outputs are left open.
+The spare flops are non-scan ``DFFHQN`` flops with data and clock tied low,
+so they join no chain and no clock tree, and scan and the chain lengths are
+unchanged. The scan check of the project's own counts a spare flop apart
+only while its clock is still tied off, so a later change that uses one must
+put it in a chain. Clusters are spread over the logic on a grid, with one
+each at the match array's east and west halves, the count unit and the
+stream engine. The integration notes list
 their names and places. A later from-RTL base places the same clusters after
 global placement, before the tree, so that the tree and the detailed placer
 work around them.
