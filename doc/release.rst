@@ -54,7 +54,18 @@ longer scan chains, as the integration notes describe.
 Sign-off of release 1.2
 -----------------------
 
-TABLE_12
+===  =====================================================  ==========================================
+Run  What                                                   Result
+===  =====================================================  ==========================================
+21   the ECO, with three attempts on the signature's add    setup from -292 ps to +90 ps in the flow;
+     and fixes of the ECO's own faults                      no start cell moved or resized
+22   whole sign-off of the ECO layout, figures recorded     29 checks pass; logic power 21.90 mW
+                                                            against the goal of 21.8 mW, now recorded
+                                                            with its reason
+23   DRC seeds 1 to 12 on the ECO layout                    DRC_RESULT
+24   ``make signoff SIGNOFF_FLAGS="--release -j 6"`` from   SIGNOFF PASS, 31 checks, and every
+     a clean checkout of commit c042100                     project check passes (71 min 33 s)
+===  =====================================================  ==========================================
 
 Release 1.1
 ===========

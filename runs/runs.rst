@@ -240,7 +240,26 @@ the standard-cell area without macros.
      - 0
      - 11,407
      - 22_whole_signoff.rst, 22_signoff_excerpt.txt
-ROWS_23_24
+   * - 23 DRC over twelve draws of the ECO layout
+     - 329a3e6
+     - DRC, seeds 1 to 12
+     -
+     -
+     -
+     -
+     - 0
+     - 11,407
+     - 23_drc_seeds.rst, 23_drc_windows.txt
+   * - 24 release sign-off, make signoff from a clean checkout
+     - c042100
+     - GDS, SIGNOFF PASS under the release bars, project checks pass
+     - +106.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 11,407
+     - 24_release_signoff.rst, 24_signoff_excerpt.txt
 
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs

@@ -11,7 +11,7 @@ hard macro in ASAP7 at 1.0 GHz with nine SRAM macros.
 
 ![Layout of the routed block](runs/layout.png)
 
-**Release 1.2** adds the pass signature: each pass sums the CRC-32 of the records it keeps, a frame whose two passes differ in signature is flagged bad, STATUS[4] gives that cause, and ID reads revision 0x02. It went onto release 1.1's routed layout as a functional ECO (`make functional-eco`, run 21): the start is release 1.1's final layout rebuilt from the frozen sources and held to its released DEF, the new and changed registers' cones are copied in with every start cell locked, and 504 spare cells are placed for later metal-only changes. The whole sign-off of the ECO layout (run 22) gave 29 passing checks with no margin given away; RELEASE_LINE [signoff/pending](signoff/pending) is empty. Release 1.0 stays reproducible from commit ef0c43b and release 1.1 from commit 3a42327. The release note is [doc/release.rst](doc/release.rst), and chip integration is described in [doc/integration.rst](doc/integration.rst).
+**Release 1.2** adds the pass signature: each pass sums the CRC-32 of the records it keeps, a frame whose two passes differ in signature is flagged bad, STATUS[4] gives that cause, and ID reads revision 0x02. It went onto release 1.1's routed layout as a functional ECO (`make functional-eco`, run 21): the start is release 1.1's final layout rebuilt from the frozen sources and held to its released DEF, the new and changed registers' cones are copied in with every start cell locked, and 504 spare cells are placed for later metal-only changes. The whole sign-off of the ECO layout (run 22) gave 29 passing checks with no margin given away; the release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit c042100 with an empty build folder (run 24), rebuilt both layouts and the views, gave SIGNOFF PASS with 31 checks under the release bars and the same figures, and passed the project's own checks. [signoff/pending](signoff/pending) is empty. Release 1.0 stays reproducible from commit ef0c43b and release 1.1 from commit 3a42327. The release note is [doc/release.rst](doc/release.rst), and chip integration is described in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and measured results
 
@@ -36,7 +36,7 @@ beside each that the ECO could move.
 | input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 | run 22, bench workload |
 | pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 | run 22, bench workload and goals |
 | function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists | run 22, bench and gatesim |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic | run 22, coverage and mutants; MUTANTS_RUN |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic | run 22, coverage and mutants; `make eco-mutants` at commit 6b156a5 |
 | DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, DRC_SEEDS; LVS clean | run 22, drc and lvs; run 23 |
 | equivalence | routed netlist equal to the RTL | proved against the new RTL (rtl) and the new synthesized netlist (equiv) | run 22, sign-off equiv and rtl |
 | ECO | layout kept, only the change patched | 1,687 cells added (1,000 copied, 140 flops, 20 clock leaves, 23 repair buffers, 504 spares), 130 removed, 0 resized, 0 moved, 2,073 nets routed again | run 22, frozen |
@@ -187,7 +187,7 @@ whole sign-off of `signoff/posadas_clb_eco.toml`, and then the project's own
 checks (`check-layout`, `eco-check-targets`, `eco-scan-shift`, `reset-x`,
 `eco-check-model` on both timing models, `check-model-bad`, which must see the
 model check fail on a model with one slowed arc, and `crc-distance`).
-`SIGNOFF_FLAGS=--release` applies the release bars. RELEASE_TIME Each stage
+`SIGNOFF_FLAGS=--release` applies the release bars. On a clean checkout it took 71 minutes 33 seconds, with six cores for sign-off on a machine loaded by four DRC draws (run 24). Each stage
 keeps its database under `build/` and is redone only when the content of its
 inputs changes. The thread count is part of each stage's stamp, so a
 different `THREADS` redoes every stage. `make eco-mutants` runs the
