@@ -110,6 +110,23 @@ Result
      - no start cell moved or resized (a comparison of the two DEFs, and
        sign-off's frozen check, 6 of 6)
 
+The worst paths into the new and changed registers, on the final layout with
+the flow's own extraction:
+
+.. code-block:: text
+
+   setup, SS (clk)
+   u_count.scatter_signature[21]$_SDFFE_PP0P_/D   1215.83  1123.26   92.57 (MET)
+   u_count.fill_bad$_SDFFE_PP0P_/D                1214.66  1121.27   93.39 (MET)
+   u_count.crc_value[21]$_DFF_P_/D                1226.97  1127.25   99.72 (MET)
+   hold, FF (clk)
+   u_count.crc_value[18]$_DFF_P_/SI                175.81   186.47   10.66 (MET)
+   u_count.upper_term[5]$_DFF_P_/SI                161.01   172.10   11.09 (MET)
+   u_count.high_term[1]$_DFF_P_/SI                 159.24   172.52   13.28 (MET)
+
+Sign-off reads the block's worst setup at +106.9 ps and hold at +9.4 ps, both
+on unchanged paths (run 22), so the new logic limits neither margin.
+
 The picture below marks the added cells in red and the spares in cyan. The
 new logic sits east of the count memory in the north band, beside the update
 register and the count unit.

@@ -194,8 +194,9 @@ different `THREADS` redoes every stage. `make eco-mutants` runs the
 project's mutants of the new logic against the bench, outside CI.
 
 Releases 1.0 and 1.1 rebuild from their own commits (ef0c43b and 3a42327)
-with `make signoff`, and release 1.1's layout also rebuilds at this commit
-with `make FROM=base final`.
+with `make signoff`. Release 1.1's layout also rebuilds at this commit with
+`make FROM=base final`, byte for byte, which every ECO run checks; release
+1.0's rebuild was last run in an earlier release and not again for 1.2.
 
 Tools needed:
 
