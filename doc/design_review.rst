@@ -346,7 +346,8 @@ stated.
        crossing's first stage.
      - A new flop joins the head of the nearest chain of its own clock, at
        most 16 to a chain, so every chain keeps its end.
-     - scan-shift on the ECO netlist; check-layout's chain items
+          - eco-scan-shift on the ECO netlist, every chain measured at its
+       length (runs 22 and 24)
    * - S4
      - high
      - Hanging 32 to 64 new flops on a start leaf buffer loads it past the
