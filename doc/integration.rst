@@ -431,9 +431,9 @@ These figures are estimates:
   comes from the layout without derate and not from the models.
 
 Sign-off draws 72 of the die's 360 windows for its DRC deck on each run, and
-its own draw in run 18 found no marker beyond the stock classes. Twelve
-further draws (run 20) covered, with it, 258 windows, which hold 98.5% of the
-logic cells, all clean. The other 102 windows were never checked, and 63 of
-them hold no logic cell. DRC and LVS take the
+its own draw in run 22 found no marker beyond the stock classes. Twelve
+further draws (run 23) covered, with it, 258 windows, which hold 98.2% of the
+logic cells and every cell that the ECO added, all clean. The other 102
+windows were never checked, and 60 of them hold no logic cell. DRC and LVS take the
 memories as their LEF pins, which the chip's own checks must cover with the
 memories' layout.

@@ -37,7 +37,7 @@ beside each that the ECO could move.
 | pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 | run 22, bench workload and goals |
 | function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists | run 22, bench and gatesim |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic | run 22, coverage and mutants; `make eco-mutants` at commit 6b156a5 |
-| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, DRC_SEEDS; LVS clean | run 22, drc and lvs; run 23 |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.2% of the logic cells, every cell the ECO added) over twelve more seeds; LVS clean | run 22, drc and lvs; run 23 |
 | equivalence | routed netlist equal to the RTL | proved against the new RTL (rtl) and the new synthesized netlist (equiv) | run 22, sign-off equiv and rtl |
 | ECO | layout kept, only the change patched | 1,687 cells added (1,000 copied, 140 flops, 20 clock leaves, 23 repair buffers, 504 spares), 130 removed, 0 resized, 0 moved, 2,073 nets routed again | run 22, frozen |
 | logic power | within 0.5 mW of release 1.1's 21.3 mW, or the reason | 21.90 mW, 0.60 mW above; not met by 0.10 mW, with the reason in run 22's record | run 22, power |
@@ -100,7 +100,9 @@ Open or unchecked, with the reason:
   0.06 mW more from the new loads on the record nets (run 22). A clock gate on
   the signatures would save about a tenth of that, and was not tried in the
   frozen tree.
-- DRC_OPEN
+- 102 of the die's 360 DRC windows were never drawn by run 22's draw or the
+  twelve seeds of run 23. 60 of them hold no logic cell, and the other 42
+  hold 1.8% of the logic cells, none that the ECO added.
 - Three mutants survive (27 of 30 caught, 20 of 20 in control logic, run
   22), the same three as in release 1.1, and none in the new logic. One drops
   the reset term in the clock gate of register-file entry 10, whose flops
