@@ -385,10 +385,14 @@ by case analysis in both modes, so no path from it is timed and the models
 hold no arc for it. Driven by a BUFx4, it reached the last of its 17,585 pins
 1,964.3 ps after the block's pin at SS, without derate, in release 1.1 (run
 18). The ECO hangs the scan enables of its 140 new flops on the nearest
-branch of that tree, and the delay was not measured again, so the tester
-should leave it a margin over that figure, plus the flops' setup, before the
-next edge of either clock. No capture at 1.0 GHz right after ``scan_en`` falls is
-constrained.
+branch of that tree. ``scripts/scan_en_delay.tcl``
+(``make eco-scan-en-delay``) measures the tree on release 1.2's final layout
+and its flow extraction, with the case analysis taken off and no derate. The
+last of its 17,725 pins is reached 1,966.7 ps after the block's pin, and with
+the worst SE setup of 72.3 ps that makes 2,039.0 ps (run 25). The script
+fails above half the 10 ns shift period. The tester must change ``scan_en``
+at least that long before the next edge of either clock. No capture at
+1.0 GHz right after ``scan_en`` falls is constrained.
 
 Power and static drop
 =====================

@@ -36,7 +36,9 @@ stay reproducible from their commits, ef0c43b and 3a42327.
 * Sign-off of the ECO layout (run 22): setup +106.9 ps at SS and hold
   +9.4 ps at FF, as in release 1.1; static drop 0.56% on ``VDD``; 48,872
   logic cells; LVS clean and no DRC marker beyond the stock classes on
-  sign-off's draw; equiv and rtl proved against the new netlist and RTL;
+  sign-off's draw; equiv proved against the new netlist, and rtl proved
+  all points of the new RTL but 176 of 53,188 (the count memory's write
+  data), which rest on sign-off's 64 random runs of 20,000 cycles;
   coverage 100% and mutants 27 of 30 and 20 of 20, with 18 of 18 of the
   project's mutants of the new logic caught (``make eco-mutants``).
 * Logic power on the workload is 21.90 mW, 0.60 mW above release 1.1 and

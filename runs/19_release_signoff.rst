@@ -37,3 +37,10 @@ excerpt is 19_signoff_excerpt.txt.
 
 Sign-off's own DRC draw of 72 windows was clean. What the deck has not drawn
 is in run 20.
+
+Correction
+----------
+
+Sign-off's rtl check in this pass is not a full proof. Its note in the
+excerpt gives 47 of 52,768 compare points (``u_hash.out_cell``) that were not
+decided and rest on 64 random runs of 20,000 cycles, with no difference found.

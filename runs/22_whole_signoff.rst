@@ -26,8 +26,11 @@ logic power, at 21.90 mW. The excerpt is 22_signoff_excerpt.txt.
      - 6 of 6; 1,687 cells added, 130 removed, 0 resized, 0 moved, 2,073
        nets routed again
    * - equiv, rtl
-     - proved
-     - proved against the new synthesized netlist and the new RTL
+     - equiv proved; rtl all points but 47 of 52,768 (``u_hash.out_cell``),
+       which rest on random runs
+     - equiv proved against the new synthesized netlist; rtl all points of
+       the new RTL but 176 of 53,188 (the count memory's write data), which
+       rest on random runs
    * - logic cells, cell area
      - 48,061, 11,197 um2
      - 48,872, 11,407 um2
@@ -99,3 +102,12 @@ both models, check-model-bad (the pair output group fails at -227.0 ps on
 the slowed model, as it must) and crc-distance (it passes, and fails with a
 wrong polynomial). ``make signoff`` itself ended with status 2 because of the
 goal above.
+
+Correction
+----------
+
+An earlier version of this record said that rtl proved the new RTL. Its note
+in the excerpt says otherwise: 176 of 53,188 compare points (the count
+memory's write data, ``u_count_ram.u_ram/wdata_in``) were not decided and
+rest on 64 random runs of 20,000 cycles, with no difference found. Only equiv
+was a full proof.

@@ -32,7 +32,8 @@ four DRC draws beside it and six cores for sign-off.
      - 6 of 6; cells_added 1,687, cells_removed 130, cells_resized 0,
        cells_moved 0, nets_rerouted 2,073
    * - equiv, rtl, LVS, DRC on its draw
-     - proved, proved, clean, 0 beyond the stock classes
+     - proved, all points but 79 of 53,188 (``u_count.crc_value``) which
+       rest on random runs, clean, 0 beyond the stock classes
    * - drop, logic power
      - 0.56%, 21.90 mW
    * - coverage, mutants
@@ -43,3 +44,11 @@ four DRC draws beside it and six cores for sign-off.
 
 The excerpt is 24_signoff_excerpt.txt. Later commits change documents and
 run records only.
+
+Correction
+----------
+
+An earlier version of this record said that rtl proved the design. Its note
+in the excerpt gives 79 of 53,188 compare points (``u_count.crc_value``) that
+were not decided and rest on 64 random runs of 20,000 cycles, with no
+difference found. Only equiv was a full proof.

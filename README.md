@@ -38,7 +38,7 @@ beside each that the ECO could move.
 | function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists | run 22, bench and gatesim |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic | run 22, coverage and mutants; `make eco-mutants` at commit 6b156a5 |
 | DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.2% of the logic cells, every cell the ECO added) over twelve more seeds; LVS clean | run 22, drc and lvs; run 23 |
-| equivalence | routed netlist equal to the RTL | proved against the new RTL (rtl) and the new synthesized netlist (equiv) | run 22, sign-off equiv and rtl |
+| equivalence | routed netlist equal to the RTL | equiv proved against the new synthesized netlist; rtl proved all points of the new RTL but 176 of 53,188 (the count memory's write data), which rest on sign-off's 64 random runs of 20,000 cycles (79 points of `u_count.crc_value` in run 24) | run 22, sign-off equiv and rtl |
 | ECO | layout kept, only the change patched | 1,687 cells added (1,000 copied, 140 flops, 20 clock leaves, 23 repair buffers, 504 spares), 130 removed, 0 resized, 0 moved, 2,073 nets routed again | run 22, frozen |
 | logic power | within 0.5 mW of release 1.1's 21.3 mW, or the reason | 21.90 mW, 0.60 mW above; not met by 0.10 mW, with the reason in run 22's record | run 22, power |
 | hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make eco-views`; LEF and both models committed in `views/` and equal to the rebuilt ones | run 22, sign-off rebuilt |
@@ -125,10 +125,12 @@ Open or unchecked, with the reason:
   feed), and the drop along M9 inside the outline is the chip's.
 - Timing, power and drop through the memories rest on typical-only views,
   derated by 10%, and on assumed macro powers.
-- `scan_en` is held constant in both modes, so its tree is checked for slew
-  but its delay is not timed (1.96 ns to the last of its 17,585 pins at SS in
-  release 1.1, run 18; not measured again after the ECO added 140 scan
-  enables).
+- `scan_en` is held constant in both modes, so sign-off checks its tree for
+  slew but never times its delay. `scripts/scan_en_delay.tcl`
+  (`make eco-scan-en-delay`) measures it on release 1.2's final layout at
+  SS, without derate: 1.97 ns to the last of its 17,725 pins, and 2.04 ns
+  with the worst SE setup, against half the 10 ns shift period (run 25).
+  Release 1.1 gave 1.96 ns to 17,585 pins (run 18).
 - The spare flops are not scan flops; a change that uses one must add it to a
   chain.
 
