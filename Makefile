@@ -13,17 +13,33 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 BASE_RTL := $(call design_list,d["files"])
 BASE_BENCH := $(call design_list,d["bench"]["files"])
+# FROM=grade lays the same patched sources out at the 1.2 GHz grade's period,
+# with its own constraints and settings, on the same outline and pins.
+GRADE := 1200
+GRADE_PERIOD_NS := 0.833
+GRADE_SETTINGS :=
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
 ifeq ($(FROM),eco)
 BUILD := build/$(TOP)_eco
 RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 PIN_LIST ?= flow/pins.txt
+else ifeq ($(FROM),grade)
+BUILD := build/$(TOP)_$(GRADE)
+RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/$(TOP)_$(GRADE).toml
+PIN_LIST ?= flow/pins.txt
+SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 else
 BUILD := build/$(TOP)
 RTL := $(BASE_RTL)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PIN_LIST ?=
 endif
+SDC_FILES := constraints/$(TOP)_common.sdc $(SDC_FUNC) $(SDC_SHIFT)
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 EQ := $(BUILD)/equiv
@@ -42,16 +58,13 @@ START_DEF_SHA256 := 9424c8396e08dbc2ede25e43061465f12774d165b18ba789c1f1eaac1c2d
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 ECO_ENV = RESULTS=$(ECO_PNR) NETLIST=$(ECO_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS)
 ECO_LAYOUT := $(ECO_PNR)/final.def
-SDC_FUNC := constraints/$(TOP)_func.sdc
-SDC_SHIFT := constraints/$(TOP)_shift.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
 THREADS ?= 8
 LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
-	$(if $(PIN_LIST),PIN_LIST=$(PIN_LIST))
+	$(if $(PIN_LIST),PIN_LIST=$(PIN_LIST)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 .DELETE_ON_ERROR:
 .PHONY: eco-src synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
-	check-layout check-targets check-model check-model-bad signoff test FORCE
+	check-layout check-targets scan-en-delay check-model check-model-bad signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PNR)/floorplan.odb
@@ -76,17 +89,17 @@ picture: runs/layout.png
 FORCE:
 
 # Each stage follows its own scripts and the shared settings.
-STAGE_SETTINGS := flow/settings.tcl flow/common.tcl
+STAGE_SETTINGS := flow/settings.tcl flow/common.tcl $(GRADE_SETTINGS)
 
 floorplan_inputs = $(SYNTH_NETLIST) flow/floorplan.tcl flow/power.tcl $(STAGE_SETTINGS) $(SDC_FILES) $(PIN_LIST)
 floorplan_command = floorplan $(THREADS)$(if $(PIN_LIST), pins $(PIN_LIST))
 $(PNR)/floorplan.sha: $(SYNTH_NETLIST)
 
-gpl_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl $(STAGE_SETTINGS) $(SDC_FILES)
+gpl_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 gpl_command = place gpl $(THREADS)
 $(PNR)/gpl.sha: $(PNR)/floorplan.odb
 
-place_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl $(STAGE_SETTINGS) $(SDC_FILES)
+place_inputs = $(PNR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl flow/reset_branch.tcl $(STAGE_SETTINGS) $(SDC_FILES)
 place_command = place $(THREADS)
 $(PNR)/place.sha: $(PNR)/floorplan.odb
 
@@ -134,10 +147,19 @@ $(ECO_SRC)/design.json: build/eco/eco_src.sha
 	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/tests/reset_x/files.f > build/eco/reset_x.f
 
 eco-src: $(ECO_SRC)/design.json
-ifeq ($(FROM),eco)
+ifneq ($(filter eco grade,$(FROM)),)
 $(RTL): $(ECO_SRC)/design.json ;
 $(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(ECO_SRC)/design.json
 endif
+
+# The grade's design description is the patched sources' with the core clock at its period.
+GRADE_DESIGN := build/grade_$(GRADE)/design.json
+$(GRADE_DESIGN): $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		[c.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])) for c in d["clocks"] if c["port"] == "clk"]; \
+		d["flow"]["sdc"] = [sys.argv[3]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+		build/eco/design.json $(GRADE_PERIOD_NS) constraints/$(TOP)_$(GRADE)_func.sdc $@
 
 include tools/flow.mk
 
@@ -147,7 +169,7 @@ ci-flow: $(PNR)/3_gpl.func.run.json $(PNR)/3_gpl.shift.run.json
 equiv: $(EQ)/pass
 
 # The ECO's configuration reads the patched sources.
-SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)
+SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)$(if $(filter grade,$(FROM)),$(GRADE_DESIGN))
 
 bench: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -166,6 +188,10 @@ check-layout: $(PNR)/3_gpl.def
 check-targets: $(PNR)/final.def
 	$(LAYOUT_ENV) DEF=$(PNR)/final.def SPEF=$(PNR)/final.spef FLOORPLAN_DEF=$(PNR)/floorplan.def \
 		openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+# Delay of the scan_en tree at SS, which both modes leave untimed
+scan-en-delay: $(PNR)/final.def
+	$(LAYOUT_ENV) DEF=$(PNR)/final.def SPEF=$(PNR)/final.spef openroad -no_init -no_splash -exit scripts/scan_en_delay.tcl
 
 # Committed views
 # The abstract and both timing models of the release 1.2 layout are kept in views/, and sign-off compares them
@@ -212,7 +238,7 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 # held to the released DEF. The new netlist comes from the patched sources,
 # and the stages after the patch are the full flow's own repair, fix and final
 # scripts, run in the ECO's folder.
-.PHONY: functional-eco eco-layout eco-views eco-check-targets eco-scan-shift eco-check-model
+.PHONY: functional-eco eco-layout eco-views eco-check-targets eco-scan-en-delay eco-scan-shift eco-check-model
 
 functional-eco:
 	$(MAKE) --no-print-directory FROM=base final
@@ -250,6 +276,9 @@ eco-views: $(ECO_VIEWS)/$(TOP)_SS.lib $(ECO_VIEWS)/$(TOP)_FF.lib $(ECO_VIEWS)/$(
 eco-check-targets:
 	$(ECO_ENV) DEF=$(ECO_PNR)/final.def SPEF=$(ECO_PNR)/final.spef FLOORPLAN_DEF=$(BASE_PNR)/floorplan.def \
 		openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+eco-scan-en-delay:
+	$(ECO_ENV) DEF=$(ECO_PNR)/final.def SPEF=$(ECO_PNR)/final.spef openroad -no_init -no_splash -exit scripts/scan_en_delay.tcl
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(ECO)/scan_shift SCAN_NETLIST=$(ECO_PNR)/final.v \

@@ -66,23 +66,23 @@ set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
 
 # rst_n asserts at any time and only reaches the clear pins of reset synchronizers, so we bound its wire to one
 # core period instead of timing recovery against clk.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # A removal miss at the first synchronizer flop only delays the release by one cycle, which the second flop absorbs.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n feeds synchronizers on both clocks (ring and core copies), so it is bounded the same way as rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # As for rst_n, a late release at the first synchronizer flop costs one cycle and nothing else.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # The clocks are asynchronous. Core-to-ring paths end at two-flop synchronizers or carry snapshot data that is
 # held while its request is up, so we bound each path to one core period, clock trees left out, to keep the
 # bits of a word from arriving far apart.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold relation exists between asynchronous clocks on the core-to-ring crossings.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring-to-core paths end at two-flop synchronizers or at the pending register, which loads the transfer register
 # only while the synchronized request is up, so one core period of delay is enough.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks on the ring-to-core crossings.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

@@ -1,7 +1,9 @@
 # Posadas-CLB constraints, functional mode
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# The crossing and reset bounds in the common file are one core period.
+set core_period 1000
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Scan enable is held low outside the tester, which also fixes every clock gate's test enable.

@@ -7,6 +7,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # The tester holds scan enable high for the whole shift, so every flop loads from its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The crossing and reset bounds stay at one functional core period.
+set core_period 1000
+
 # Tester budget
 set scan_port_delay 4000
 

@@ -84,6 +84,9 @@ if {[info exists ::env(FUNCTIONAL_ECO)]} {
     }
   }
 }
+if {$eco_hold_missed_only && "-hold_missed_only" ni $hold_options} {
+  lappend hold_options -hold_missed_only
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options

@@ -7,6 +7,12 @@ load_stage floorplan
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left $place_pad_left -pad_right $place_pad_right
 
+# Spare cells
+# Placed here, their scan flops join the chains below.
+if {$spares_at_placement} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # Scan chains
 source [file join [file dirname [info script]] scan.tcl]
 
@@ -37,6 +43,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $sdc_func
 global_connect
+
+# Reset at the pins
+if {[llength $port_reset_branch] > 0} {
+  source [file join [file dirname [info script]] reset_branch.tcl]
+}
 
 # Legal placement and setup repair at SS
 detailed_placement

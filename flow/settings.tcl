@@ -123,12 +123,25 @@ set scan_exclude_pattern u_rst_*
 set scan_fixed_ports {ring_clk 0}
 set scan_buffer BUFx4_ASAP7_75t_L
 
+# Spare cells
+# Release 1.2 adds its spares in the ECO, each flop plain with its clock
+# tied low. A layout from RTL can place them after global placement instead,
+# with a scan flop on the core clock that the chains then take in.
+set spares_at_placement 0
+set spare_flop DFFHQNx1_ASAP7_75t_L
+
 # Placement
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
 set place_pad_left 0
 set place_pad_right 0
 set max_fanout 24
+# Gated outputs whose synchronized core reset gets a branch of its own from
+# the synchronizer, ahead of the tree that resets the units
+set port_reset_branch {}
+set port_reset_flop u_rst_core.rst_n_sync*
+set port_reset_inverter INVx2_ASAP7_75t_L
+set port_reset_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree
 # Leaves aim at 50 ps of slew at SS rather than the libraries' 33 ps, so that
@@ -137,6 +150,10 @@ set max_fanout 24
 # slew at TT must stay under sign-off's 60 ps.
 set clock_max_slew 50
 set clock_max_skew 30
+# Skew of the core clock at its registers in the final layout is held to the
+# tree's own 30 ps plus 30 ps for routing and repair, which is what the hold
+# repair is sized for (6% of the period).
+set register_skew_limit 60.0
 # Every size from x3 to x12, so that each leaf gets a cell close to its load
 set clock_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -160,6 +177,9 @@ set route_rounds 3
 # Sign-off reads hold about a picosecond below this extraction (8.7 ps
 # against 9.7 ps on release 1.0), and the block keeps at least 8 ps.
 set eco_hold_margin 10
+# With this set, the routed design's hold repair buffers only the ends that
+# miss the margin, as a functional ECO does, rather than every end near it.
+set eco_hold_missed_only 0
 
 # Final
 # Fill goes in after routing, so no decap: its M1 can break spacing to wires.
@@ -167,6 +187,12 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL 
 set layer_map $platform_dir/KLayout/asap7.lyt
 set gds_allow_empty {fake.*}
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_L_*.gds $platform_dir/gds/asap7sc7p5t_28_SL_*.gds]
+
+# Speed grade
+# A grade's own settings file changes the values above for its build only.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 
 # Shared procedures
 source [file join [file dirname [info script]] common.tcl]

@@ -6,7 +6,7 @@ set spare_start [clock milliseconds]
 # Cluster contents
 # NAND2, NOR2 and XOR2 come at x1 because the smaller drives are on the
 # dont-use lists of synthesis and layout.
-set spare_kinds {
+set spare_kinds [subst {
   nand2 NAND2x1_ASAP7_75t_L
   nor2  NOR2x1_ASAP7_75t_L
   inv   INVx2_ASAP7_75t_L
@@ -14,9 +14,9 @@ set spare_kinds {
   ao22  AO22x1_ASAP7_75t_L
   buf2  BUFx2_ASAP7_75t_L
   buf4  BUFx4_ASAP7_75t_L
-  dff   DFFHQNx1_ASAP7_75t_L
+  dff   $spare_flop
   tie   TIELOx1_ASAP7_75t_L
-}
+}]
 set tie_pin L
 foreach {kind master_name} $spare_kinds {
   foreach pattern $dont_use_cells {
@@ -199,6 +199,16 @@ foreach cluster $clusters {
         $iterm connect $tie_net
       }
     }
+    # A scan flop takes the core clock and scan enable, and the chains
+    # connect its scan input later.
+    if {$kind eq "dff" && [string match SDFH* $master_name]} {
+      foreach {pin net_name} {CLK clk SE scan_en} {
+        [$inst findITerm $pin] disconnect
+        [$inst findITerm $pin] connect [$block findNet $net_name]
+      }
+    } elseif {$spares_at_placement && $kind ne "dff"} {
+      $inst setDoNotTouch 1
+    }
     lappend spares [list $inst $cluster_name $x $y]
     lappend names [$inst getName]
   }
@@ -209,16 +219,19 @@ global_connect
 
 # Legal placement
 # Every other cell is locked, so only the spare cells move, each to the free
-# sites nearest its cluster's point.
-set held {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] || ![$inst isPlaced]} { continue }
-  lappend held $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach {inst status} $held {
-  $inst setPlacementStatus $status
+# sites nearest its cluster's point. Spares placed with the global placement
+# are legalized with every other cell later.
+if {!$spares_at_placement} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![$inst isPlaced]} { continue }
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
 }
 
 # Spread and keep-out check
@@ -227,7 +240,9 @@ set faults {}
 foreach spare $spares {
   lassign $spare inst cluster_name x y
   # FIRM is written to DEF as FIXED.
-  $inst setPlacementStatus FIRM
+  if {!$spares_at_placement} {
+    $inst setPlacementStatus FIRM
+  }
   set box [$inst getBBox]
   lassign [widened [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0] cell_x0 cell_y0 cell_x1 cell_y1
   set cell_x [expr {($cell_x0 + $cell_x1) / 2}]

@@ -27,12 +27,10 @@ set utilization_band {0.44 0.48}
 set outline_tolerance 0.01
 set top_signal_layer M7
 
-# Skew of the core clock at its registers is held to the 30 ps of the clock
-# tree's own limit plus 30 ps for routing and repair, which is what the hold
-# repair is sized for. The memories may take their edge up to 50 ps from the
-# registers' mean, the hold that their inputs need. The ring clock has a
-# period of 10 ns and takes the same bounds.
-set register_skew_limit 60.0
+# Register skew is bounded by register_skew_limit of the layout settings.
+# The memories may take their edge up to 50 ps from the registers' mean, the
+# hold that their inputs need. The ring clock has a period of 10 ns and takes
+# the same bounds.
 set macro_offset_limit 50.0
 
 suppress_message STA 1212
