@@ -346,7 +346,7 @@ stated.
        crossing's first stage.
      - A new flop joins the head of the nearest chain of its own clock, at
        most 16 to a chain, so every chain keeps its end.
-          - eco-scan-shift on the ECO netlist, every chain measured at its
+     - eco-scan-shift on the ECO netlist, every chain measured at its
        length (runs 22 and 24)
    * - S4
      - high
@@ -432,3 +432,215 @@ stated.
        signatures when the range fill writes its last word, at least 64
        cycles after the pass drained.
      - bench: frames whose last record changes
+
+Review of the 1.2 GHz speed grade
+=================================
+
+The plan for the 1.2 GHz grade (release 1.3) was reviewed from the
+requirements, the specification, the grade's locked limits and the run
+records, with its budgets and limits worked through at 833 ps. Five faults
+were shown (G1 to G5), each with its failing case, and the specification's
+section Speed grade at 1.2 GHz was fixed as stated. A second review of the
+fixed section showed nine more faults (V1 to V9), which were fixed as
+stated, several with figures from the grade's baseline (run 25). The power
+grid review above also numbers its rows G, so these rows are cited with this
+section's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - Useful skew at the count memory, as first planned, makes the count
+       scan worse, and it is the one listed group that ends at a memory. A
+       write clock later by s gains 0.95 s at SS but loses about 0.62 s of
+       hold at FF, and the hold buffers that restore it cost about 1.23 s at
+       SS on the same segment, which already holds an 86 ps hold buffer.
+       40 ps of skew leaves the count scan 11 ps worse.
+     - Useful skew only at a memory, and only where its gain at SS net of
+       the hold repair at FF is positive, with the hold delay on the
+       short-path branches and not in front of the pin. Each skewed group is
+       listed with both figures. The count scan closes by SLVT or by a split
+       of its prefix add.
+     - run 26 [PENDING], run 27 [PENDING] and run 28 [PENDING], each with
+       every skewed group's setup gain at SS and hold cost at FF, before and
+       after
+   * - G2
+     - high
+     - The 90 ps repair margin was an 85 ps setup bar with some room, not a
+       correlation. The flow read 8.4 to 14.3 ps below sign-off on one
+       layout (runs 12 and 13, 17 and 18, 21 and 22). At 833 ps the 90 ps
+       asks the listed groups for 145 to 162 ps, about all that a full SLVT
+       swap gives, so repair does not converge.
+     - The margin is the largest measured difference between the two
+       extractions plus an allowance measured on the grade's first build,
+       derived in the specification (Speed grade at 1.2 GHz, Margins).
+     - run 25, with the flow's slack against sign-off's group by group on
+       one layout (allowance 5.3 ps, margin 21 ps)
+   * - G3
+     - medium
+     - Judged at placement with ideal clocks, the pair FIFO count reads about
+       -14 ps at 833 ps but -57 ps once the tree is in, since the 1.0 GHz
+       tree took 43.2 ps of launch-to-capture skew from it. The scan sum
+       reads -38 against -70 ps. SLVT sized at placement would leave 30 to
+       40 ps open.
+     - Groups are judged with propagated clocks after clock tree synthesis,
+       or with the last tree's launch-to-capture skew added to the placement
+       figure. The clock step bounds the skew of the listed register groups.
+     - run 25 (every group after the tree and on the routed layout, the
+       worst path only at placement), run 26 [PENDING], run 27 [PENDING] and
+       run 28 [PENDING], each listing every group at placement and after the
+       tree
+   * - G4
+     - medium
+     - The port budgets stay in picoseconds, so each port group loses
+       167 ps. ``atom_ready`` goes from +159.2 to about -7.8 ps, because its
+       late arc runs through the fan-out tree of the one synchronized core
+       reset (``ready_q & rst_n``) rather than a copy beside its pins. The
+       pair outputs and functional-mode ``scan_out`` fall to about +6 ps.
+     - The port groups join the groups to close. ``atom_ready`` and
+       ``pair_valid`` take the synchronized core reset through a branch of
+       their own to the AND gate beside each pin group.
+     - check-model of the grade's SS and FF models against the port budgets
+       at 833 ps, and sign-off's slack per port group, in run 29 [PENDING]
+       and run 31 [PENDING]
+   * - G5
+     - medium
+     - A multicycle path on the hash scale relaxes only the arcs from the
+       configuration, yet each record's coordinate reaches the same scale
+       registers every cycle. A constraint written only ``-to`` the scale
+       registers would relax the record paths too, and an assertion on the
+       configuration would not show it.
+     - The hash scale is timed as a single cycle. A multicycle path is
+       allowed only ``-from`` the configuration registers ``-to`` the scale
+       registers, with its hold setting and a proof or assertion that the
+       configuration holds still. Record paths are reported with several
+       paths per endpoint.
+     - run 25, where the six worst paths to the scale registers all start
+       at the configuration, so no multicycle path is used, and sign-off's
+       exceptions check in run 29 [PENDING]
+   * - V1
+     - high
+     - The count update, from the count memory's read data through the
+       bypass mux, the field select, the +1 and the write-data mux to the
+       same memory's write data, is one cycle by the specification but had
+       no budget at 833 ps. By the plan's own method it has 513 ps, 427 ps
+       behind the hold buffer at the pin and 407 ps before derate. The plan
+       had also closed its levers, naming no RTL split and allowing no skew
+       at the count memory.
+     - A budget at 833 ps and a measurement on the baseline. The levers are
+       named: SLVT, a parallel increment with the bypass mux after the +1 (an
+       RTL change under the plan's rule), and hold delay on the short
+       branches instead of in front of the pin.
+     - run 25 (+102.8 ps in the flow and +106.6 ps with sign-off's
+       extraction on the routed baseline, so no lever was needed),
+       run 26 [PENDING] and run 29 [PENDING]
+   * - V2
+     - high
+     - The allowance a was to be measured on the grade's own layout, which
+       is built with the margin that a sets, so the margin depended on
+       itself.
+     - The baseline is built with release 1.2's settings (``setup_margin``
+       90 ps). a is measured on it over every group, not only the listed
+       ones, and over the worst path, and the first attempt builds with
+       15 ps + a. Should sign-off read below the flow by more than a on an
+       attempt's layout, a is measured again, once.
+     - run 25 (a = 5.3 ps, ``setup_margin`` 21 ps), run 26 [PENDING]
+   * - V3
+     - medium
+     - The closure steps were out of flow order, with the constraints last,
+       the Vt swaps ahead of the clock tree and the skew bound after the Vt
+       swaps, so each step was judged on figures that a later stage
+       changed, and the order could not converge.
+     - Steps by flow stage: constraints, synthesis, placement with the
+       reset branch, clock tree with its skew target, Vt and sizing by
+       repair on propagated clocks, and the last hold repair. Each attempt
+       is a full rebuild from synthesis.
+     - run 25, run 26 [PENDING]
+   * - V4
+     - medium
+     - The 50 ps register skew target was neither checked nor aimed at.
+       check-targets held a fixed 60 ps, and the tree aimed at 30 ps, to
+       which routing and repair add about 22 ps.
+     - The limit is a layout setting (``register_skew_limit``) that
+       check-targets reads, 60 ps for release 1.2 and 50 ps for the grade,
+       whose tree aims at 25 ps. No useful skew is used, so the exception
+       for useful-skew groups has no groups and is dropped.
+     - check-targets on the grade's final layout, run 26 [PENDING] and
+       run 29 [PENDING]
+   * - V5
+     - medium
+     - As set up, the grade got no spare cells, because only release 1.2's
+       ECO placed them and the grade's layout from RTL has no ECO.
+     - The grade's settings place the spares with the global placement,
+       with ``SDFHx1`` scan flops on ``clk`` stitched into the chains.
+     - run 26 [PENDING] (spare report, chain lengths, scan shift)
+   * - V6
+     - medium
+     - Release 1.1's scripts and constraints were edited for the grade, which
+       put the byte-for-byte rebuilds of release 1.1 and of release 1.2's ECO
+       at risk.
+     - Grade-only constraints are in the grade's own files and grade-only
+       settings in ``flow/grade_1200.tcl``. The common scripts' defaults
+       leave release 1.2's build unchanged, and both layouts are rebuilt
+       after the edits and again in the release sign-off from a clean
+       checkout.
+     - run 26, whose rebuilds matched both final DEFs (sha256 9424c839...
+       and 9a40dbc0...), and run 31 [PENDING]
+   * - V7
+     - low
+     - Sign-off compared the grade's LEF with a committed copy of its own,
+       so a difference from release 1.2's abstract could never show.
+     - Sign-off compares it with release 1.2's ``views/posadas_clb.lef``.
+       ``views/1200`` holds the grade's two timing models only.
+     - run 29 [PENDING]
+   * - V8
+     - low
+     - Figures were mislabelled. The "third attempt of run 21" is that run's
+       fourth row (three segments, +90.1 ps in the flow, +99.1 ps at
+       sign-off), and its third attempt (two halves) gave +78.6 ps. The
+       signature's estimate came from that attempt, not the final layout,
+       and release 1.2's 3.6% SLVT share has no run record.
+     - Labels corrected. The signature's estimate comes from the final
+       layout (+92.57 ps in the flow on ``scatter_signature[21]`` in run 21,
+       at least +106.9 ps at sign-off in run 22), about -74 ps in the flow
+       at 833 ps. The unrecorded SLVT share is dropped.
+     - the specification, Speed grade at 1.2 GHz, against runs 21 and 22
+   * - V9
+     - low
+     - c = 15 ps comes from the flow reading below sign-off, which is the
+       safe side, while a measures sign-off reading below the flow. c
+       guards the opposite sign.
+     - None. c stays as a guard, because the grade's baseline read the
+       opposite sign from 1.0 GHz (the flow 1.95 ps above sign-off, where
+       four 1.0 GHz layouts read it 8.4 to 14.3 ps below), and the 21 ps
+       margin is small against the +64 ps or more that every group kept on
+       the baseline.
+     - run 26 [PENDING]
+
+Smaller points went into the specification as well. From the first round,
+each group's first estimate comes from its 1.0 GHz records, the count update
+into the count memory's write data is measured in the baseline, the crossing
+and reset bounds follow the grade's period, the memory powers scale with the
+clock, and the hold budget counts the faster SLVT launch flops. The second
+round added these:
+
+* The timing models give only each port group's worst slack.
+* Skew at the port registers is sign-off's own check, in the window that the
+  specification and the configuration set.
+* An SLVT scan link at about +4 ps passes sign-off's 0 ps bar but misses the
+  flow's 10 ps margin, so the last hold repair buffers it.
+* The grade's synthesized area (14,465.8 um² at 833 ps) is held to the
+  utilization band of 44 to 48%.
+* CI's placed checks use release 1.2's constraints only, so CI also runs the
+  grade's early sign-off.
+* At 833 ps the pending register loads two ``clk`` edges (1,666 ps) after
+  the first synchronizer flop captures the request.
+* Both parts read ID 0xC1B0020C, so software cannot tell them apart.
+* A spare flop near the south edge may end a chain.

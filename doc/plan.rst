@@ -257,7 +257,7 @@ already holds each kept record for one cycle (``update_data`` while
      - crc32 of ``update_data``: 32 XOR trees over up to 34 of the 64 data
        bits, with the constant of the initial and final XOR folded in, into
        ``crc_value``, with ``crc_valid`` and the pass kind beside it
-      * - S2
+   * - S2
      - bits 10:0 of ``crc_value`` added into bits 10:0 of the signature of
        its kind, ``count_signature`` or ``scatter_signature``, with the carry
        out and the rest of ``crc_value`` registered
@@ -358,6 +358,8 @@ one core period (1.0 ns), with ``set_false_path -hold``. The bound holds
 because the receiver reads held data no earlier than two of its own edges after
 the request reaches the first synchronizer flop. On the core side that is at
 least 2 ns after the data was launched, and on the ring side at least 20 ns.
+In the 1.2 GHz grade the core period and the bound are 833 ps, and the core
+side reads held data at least 1,666 ps after launch.
 
 Resets
 ------
@@ -1044,7 +1046,7 @@ the rest on ``clk``). The runs:
        write before the drain, refused sets, then a set requested with four
        frames queued back to back, which must hold off the third frame's
        count pass and reach it within 8 cycles of the drain
-      * - sizes, signature
+   * - sizes, signature
      - frames of 1, 1,024 and 1,025 records, passes of the wrong kind,
        mismatched passes (record counts, one and two atoms moved across a cell
        boundary), then from release 1.2 equal-count passes with other records
@@ -1140,7 +1142,7 @@ when its inputs change.
    * - route
      - incremental global routing, then detailed routing of the new and
        changed nets
-      * - repair
+   * - repair
      - setup and hold repair on extracted parasitics. The patch marks every
        start cell dont-touch, the repair holds them locked and moves no cell,
        and hold is repaired only at ends that miss the margin, so that the
@@ -1236,6 +1238,240 @@ pins. That is close to the 0.5 mW allowed, and the run records give the
 measured figure. The new stages are set to leave the ECO's setup margin to the unchanged
 paths, about 107 ps, against the 85 ps that the ECO must keep. Hold on the new flops is repaired in the repair
 stage, against the 8 ps that the ECO must keep.
+
+Speed grade at 1.2 GHz
+======================
+
+Release 1.3 is a faster part for the same place on the die. It keeps release
+1.2's function, outline (230.904 x 144.180 um) and pins (``flow/pins.txt``),
+and is signed off with ``clk`` at 833 ps at SS (0.63 V, 100 C) with 5% OCV.
+The sources, testbench, reference model and ID (0xC1B0020C) are release
+1.2's, so software cannot tell the two parts apart. The grade is a new
+layout from RTL (``make FROM=grade``) with the same floorplan, grid and
+scripts, and its sign-off configuration, ``signoff/posadas_clb_1200.toml``,
+holds its pins, pin order and outline to release 1.2's final layout.
+Everything not listed below is as for release 1.2, including the ring clock
+and scan shift at 10 ns, the uncertainties, the port budgets in picoseconds,
+the layers, the 35% SLVT share and the throughput and area goals.
+
+==============================================  ======================  =====================
+Item                                            Release 1.2             Speed grade
+==============================================  ======================  =====================
+``clk`` at SS                                   1,000 ps                833 ps
+crossing and reset bounds (``core_period``)     1,000 ps                833 ps
+memory power, bank and count memory (estimate)  3 mW, 4 mW              3.6 mW, 4.8 mW
+logic power on the workload at TT               21.90 mW (run 22)       at most 28.9 mW
+register skew at SS (``register_skew_limit``)   60 ps                   50 ps
+clock tree skew target (``clock_max_skew``)     30 ps                   25 ps
+setup repair margin (``setup_margin``)          90 ps                   21 ps
+hold repair, routed layout from RTL             every end near 10 ps    ends under 10 ps only
+spare cells                                     ECO, ``DFFHQNx1``       placement, ``SDFHx1``
+==============================================  ======================  =====================
+
+The grade's own constraint files, ``constraints/posadas_clb_1200_func.sdc``
+and ``_shift.sdc``, set ``core_period`` to 833 before they read the common
+file, which takes the crossing and reset bounds from it. Release 1.2's files
+set it to 1000. The grade's layout settings are in ``flow/grade_1200.tcl``,
+read over ``flow/settings.tcl``, whose defaults leave release 1.2's build as
+it was. After these edits release 1.1's layout and release 1.2's ECO layout
+were rebuilt byte for byte (final DEF sha256 9424c839... and 9a40dbc0...), and
+the release sign-off rebuilds both from a clean checkout. At 833 ps the
+crossing bound still holds, since the pending register loads two ``clk``
+edges, 1,666 ps, after the first synchronizer flop captures the request. The
+drop of release 1.2 (0.56%, run 22) grows with the currents by at most 1.32
+times, to under about 0.75%.
+
+Groups to close
+---------------
+
+A path keeps its delay and loses 167 ps of period, so our first estimate of
+a group at 833 ps was its 1.0 GHz slack less 167 ps. Groups are judged with
+propagated clocks after clock tree synthesis, because at 1.0 GHz the tree
+took 31.3 ps from the count scan and 43.2 ps from the pair FIFO count
+(run 13). The baseline (run 25) laid the patched sources out at 833 ps with
+release 1.2's layout settings. Worst setup of each group at SS, in ps:
+
+==============================================  ==============  ==========  ==========  ===========
+Group                                           At 1.0 GHz      Estimate    Baseline,   Baseline,
+                                                                            tree        routed
+==============================================  ==============  ==========  ==========  ===========
+match units, M0 registers to ``distance_1``     +106.9 to +130  -60 to -37  +90.0       +143.0
+count scan, to ``scan_sum``                     +97.2           -70         +27.5       +107.6
+count scan, to the count memory's write data    +94.9           -72         +18.4       +126.7
+count update, read data to the same write data  not on record   none        +52.2       +106.6
+pair FIFO credit and count                      +109.9          -57         +96.6       +172.6
+hash scale, from the configuration              +111.8          -55         +79.6       +104.2
+signature CRC and add segments                  +92.6           -74                     +170.7
+``atom_ready``                                  +159.2          -7.8        +158.7      +208.9
+atom inputs                                     +159.2          -7.8        +54.4       +86.8
+``pair_valid`` and the pair outputs             +173.0          +6.0        +129.0      +147.2
+``pair_ready``                                  +173.0          +6.0        +9.4        +64.5
+functional-mode ``scan_out``                    +173.3          +6.3        +127.8      +150.8
+``fr_in`` to the first stage                    +326.0          +159.0                  +144.1
+second stage to ``fr_out``                      +298.5          +131.5                  +191.6
+==============================================  ==============  ==========  ==========  ===========
+
+The baseline columns are after the tree and on the routed layout with
+sign-off's extraction. The 1.0 GHz figures are sign-off's for the match units
+(runs 18 and 22), the flow's for the count scan, the pair FIFO and the hash
+scale (run 13), and the flow's on ``scatter_signature[21]`` of run 21's final
+layout for the signature, which sign-off reads at +106.9 ps or more (run 22).
+The port figures are run 21's timing models' (integration notes, Changes in
+release 1.2), which give only each port group's worst, so every port of a
+group got its group's estimate. After the tree the count scan read +27.5 ps
+from ``scan_sum`` and +97.0 ps from ``walk_word``. Blank cells were not
+reported, and the ring groups do not move.
+
+Every group met 833 ps already at the tree, against first estimates of -37
+to -72 ps, because synthesis and repair at 833 ps built faster logic than
+the 1.0 GHz layout had (the match units grew from 17,602 to 19,000 cells,
+and the block to 50,204 logic cells from release 1.2's 48,872, with 17,363
+flops).
+
+The count update runs from the count memory's read data through the bypass
+mux, the field select and the +1 to the write-data mux and the same memory's
+write data, in one cycle by the specification. By the method of Timing
+budgets at SS it has 833 - 30 - 240 - 50 = 513 ps. The 86 ps hold buffer at
+the memory pin leaves 427 ps of that, or 407 ps for logic and wire before
+the 5% derate. The routed baseline gives it +102.8 ps in the flow and
++106.6 ps with sign-off's extraction, so no lever is needed. Had it been
+short, three were open: SLVT on the path, hold delay on the short branches
+so that the buffer in front of the pin can go, and, as an RTL change under
+the rule below, a parallel increment with the bypass mux after the +1.
+
+The hash scale stays single-cycle with no exception. None of the six worst
+paths to the scale registers starts at a record's coordinate. All start at
+the configuration registers (``u_ring.cfg_n_*``), the worst from
+``u_ring.cfg_n_x[4]`` to ``u_hash.scale_x[2]``. A multicycle path, if ever
+needed, goes only ``-from`` those registers ``-to`` the scale registers, with
+its ``-hold`` setting and a proof or assertion that the configuration holds
+still (design review, Review of the 1.2 GHz speed grade, G5).
+
+Each attempt is a full rebuild from synthesis, stage by stage:
+
+1. Constraints, the grade's own files.
+2. Synthesis at 833 ps.
+3. Placement, with the spares and ``flow/reset_branch.tcl``, which gives
+   ``atom_ready`` and ``pair_valid`` their own branch of the synchronized
+   core reset to the AND gate beside each pin group. Repair had built such a
+   branch (a buffer and an inverter) on the baseline, and the script makes
+   it explicit. Both outputs still fall after edge 2 of a reset.
+4. Clock tree, aimed at 25 ps of skew, with no useful skew. Should it be
+   needed, it goes only to a memory where its gain at SS net of the hold
+   repair at FF is positive, never to the count memory (same review, G1).
+5. Vt and sizing, by the repair on propagated clocks with the margin derived
+   below. Cells on failing paths go to SLVT, within 35% of the cells. An
+   SLVT cell is 15 to 21% faster at SS than its LVT twin, so a full swap of
+   a path gains at most about 160 ps. Its leakage is read at TT.
+6. Hold repair of the routed design, after the Vt swaps.
+
+An RTL change for timing is made only for a group that the path reports show
+cannot close by these steps, most likely a split of the count scan's prefix
+add or the count update's parallel increment. It keeps the function, goes
+through one review, and comes as a patch that make applies only for the
+grade, outside ``eco/``. A group that three different attempts, each founded
+on the path reports, leave short of 833 ps is listed as a miss with its best
+figure.
+
+Margins
+-------
+
+The flow repairs setup on every path under ``setup_margin``. At 1.0 GHz that
+was 90 ps, an 85 ps setup bar with some room, not a correlation. Before the
+baseline we estimated that 90 ps at 833 ps would ask the listed groups for
+145 to 162 ps, about all that a full SLVT swap gives. Built with 90 ps, the
+baseline's groups kept +64 ps or more on the routed layout. The grade's
+margin is c, from the 1.0 GHz layouts, plus an allowance a measured on the
+baseline.
+
+==============================================  =====================  ===============
+Layout, worst setup at SS                       Flow, sign-off (ps)    Difference (ps)
+==============================================  =====================  ===============
+release 1.0, runs 12 and 13                     +82.2, +94.9           12.7
+release 1.1, runs 17 and 18                     +98.5, +106.9          8.4
+release 1.2, three-segment add (run 21)         +90.1, +99.1           9.0
+release 1.2 final, runs 21 and 22               +92.6, +106.9          14.3
+==============================================  =====================  ===============
+
+The three-segment add is the fourth attempt of run 21. The flow read lower
+every time, but worst against worst, so we take the largest difference as c =
+15 ps and credit none of it. That is the other sign from a, which counts how
+far sign-off reads below the flow, but we keep c as a guard because the sign
+did not hold at 833 ps (below). The allowance a is the largest amount by which
+sign-off reads a path below the flow on the routed baseline, over every group
+and the worst path. The baseline is built with release 1.2's settings, so a
+does not depend on the margin that it sets.
+
+==============================================  =====================  ===============
+Baseline stage (run 25)                         Setup at SS (ps)       Hold at FF (ps)
+==============================================  =====================  ===============
+placement, ideal clocks                         +101.6
+clock tree, propagated clocks                   +11.9
+global route                                    +71.6
+routed, the flow's extraction                   +75.26                 +7.35
+routed, sign-off on the same DEF                +73.31                 +7.49
+==============================================  =====================  ===============
+
+Sign-off passed 42 of 42 slack items on that DEF, and read its worst path
+1.95 ps under the flow's, the opposite of every 1.0 GHz layout. With the same
+timer, sign-off's extraction read below the flow's only at functional-mode
+``scan_out`` (+150.8 against +156.1 ps) and ``pair_valid`` (+147.2 against
++147.6 ps). So a = 5.3 ps, and ``setup_margin`` is 15 + 5.3 ps, rounded up
+to 21 ps, small against the +64 ps or more that every group kept. Should
+sign-off read a group of an attempt's layout below the flow by more than a,
+a is measured again on that layout, once.
+
+Hold keeps the flow's 10 ps margin. At 1.0 GHz sign-off read hold about 1 ps
+below the flow (runs 12 and 13, 17 and 18, 21 and 22). An SLVT launch flop
+is about 5 ps faster at FF, so a scan link that met the margin behind an LVT
+flop (run 13's worst at +8.7 to +10.0 ps) would fall to about +4 ps. That
+passes sign-off's 0 ps bar but misses the flow's margin, so the Vt swaps
+come before the last hold repair, which buffers those links. On the
+baseline that repair buffered every end near the margin (1,870 and 1,807
+hold buffers in the two modes) and took the flow's setup from +75.3 to
++37.5 ps. The grade repairs only ends that miss the margin
+(``eco_hold_missed_only``), as release 1.2's ECO does, and each record
+counts the hold buffers by kind.
+
+The register skew limit is a layout setting, ``register_skew_limit``, which
+check-targets reads on the final layout. At 1.0 GHz it is 60 ps, the tree's
+own 30 ps plus 30 ps for routing and repair, 6% of the period. The grade keeps
+the share, 60 x 833 / 1,000 = 50 ps. Its tree aims at 25 ps, because routing
+may add about 22 ps to the tree's own skew (run 17 read 26.6 ps at the tree,
+with up to 22.4 ps more from routing). Release 1.1's final layout read 34.7 ps
+(run 17), and release 1.2 read 55.5 ps with the ECO's added leaves (run 21).
+
+Logic power was 21.90 mW on the workload at 1.0 GHz (run 22). The same
+energy a cycle at 1.2 times the rate, with 10% more a cycle for the SLVT
+leakage, the repair buffers and the faster tree, gives 21.90 x 1.2 x 1.1 =
+28.9 mW. The memory estimates keep their energy a cycle, 3 x 1.2 = 3.6 mW
+and 4 x 1.2 = 4.8 mW.
+
+Spare cells, checks and views
+-----------------------------
+
+The grade places its spare clusters (about 1% of the logic cells) with the
+global placement (``spares_at_placement``), so that the tree and the
+detailed placer work around them. Each cluster's flop is an ``SDFHx1`` scan
+flop with its data tied low and its clock on ``clk``, which the tree drives
+and the stitching puts into a ``clk`` chain, so a later change that uses it
+keeps scan coverage. A spare near the south edge may end a chain.
+
+Besides the whole sign-off (DRC on its draw and on seeds 1 to 12, LVS,
+equiv and rtl), the project's checks run on the grade's layout as on release
+1.2's, and the delay of the ``scan_en`` tree is measured. Synthesis at
+833 ps gave 14,465.8 um² against release 1.2's 14,314.4 um², which raises
+the starting utilization by about half a point inside check-targets' band of
+44 to 48%. The port figures count from the mean clock arrival at the port
+registers, and how far one of them may sit from that mean is sign-off's own
+check, in the window that the specification and the configuration set.
+
+CI places the design with release 1.2's constraints only, so it also runs
+the grade's early sign-off. Make builds the grade's views under
+``build/posadas_clb_1200/views``. Sign-off compares the grade's LEF with
+release 1.2's ``views/posadas_clb.lef``, since outline, pins and grid are
+the same, and lists any difference with its cause. ``views/1200`` holds only
+the grade's two timing models, which sign-off compares with each build.
 
 Open figures
 ============
