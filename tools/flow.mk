@@ -9,12 +9,12 @@ SS_LIBS := $(sort $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/
 # The netlist does not depend on the thread count, so it is pinned here rather than taken from THREADS.
 SYNTH_THREADS := 4
 synth_inputs = $(RTL) tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
-synth_command = gatesyn tools/synth.tcl $(SYNTH_THREADS)
+synth_command = gatesyn tools/synth.tcl $(SYNTH_THREADS)$(if $(SYNTH_PROVABLE), provable)
 
 $(SYNTH_NETLIST): $(SYNTH)/synth.sha
 	@mkdir -p $(SYNTH)
 	rm -rf $(SYNTH)/stages
-	SYNTH_DIR=$(SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FUNC) \
+	SYNTH_DIR=$(SYNTH) SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SDC_FUNC=$(SDC_FUNC) SYNTH_PROVABLE=$(SYNTH_PROVABLE) \
 		gatesyn --run-record $(SYNTH)/synth.run.json tools/synth.tcl > $(SYNTH)/synth.log 2>&1 \
 		|| { tail -40 $(SYNTH)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH)/synth.log
@@ -40,7 +40,7 @@ $(PNR)/3_gpl.odb $(PNR)/3_gpl.def &: $(PNR)/gpl.sha
 # status follow the checks that the hook names.
 $(PNR)/3_gpl.%.run.json: $(PNR)/3_gpl.odb tools/placed_check.tcl $(SDC_FILES)
 	rm -f $@
-	PLACED_ODB=$(PNR)/3_gpl.odb CHECK_SDC=constraints/posadas_clb_$*.sdc \
+	PLACED_ODB=$(PNR)/3_gpl.odb CHECK_SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) \
 		laypnr --no-guess --run-record $@.new -threads $(THREADS) -no_splash -exit tools/placed_check.tcl \
 		> $(PNR)/3_gpl.$*.check.log 2>&1 || { grep -E 'ERROR|Check |macro fault|The run ends' $(PNR)/3_gpl.$*.check.log; exit 1; }
 	@python3 -c 'import json, sys; [print(" ", c["name"], c["state"], c.get("detail", "")) for c in json.load(open(sys.argv[1]))["checks"]]' $@.new
@@ -104,8 +104,8 @@ $(VIEWS)/$(TOP).gds: $(PNR)/final.gds
 
 # Four-state reset simulation
 .PHONY: reset-x scan-shift
-RESET_X_FILES := $(if $(filter eco,$(FROM)),build/eco/reset_x.f,tests/reset_x/files.f)
-reset-x: $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)
+RESET_X_FILES := $(if $(filter eco grade,$(FROM)),build/eco/reset_x.f,tests/reset_x/files.f)
+reset-x: $(if $(filter eco grade,$(FROM)),$(ECO_SRC)/design.json)
 	poppy sim -f $(RESET_X_FILES) --top posadas_clb_reset_x_tb --seed 1
 
 # Scan shift simulation on the stitched netlist, with both clocks at the shift period

@@ -44,7 +44,12 @@ if {[llength $clock_gates]} {
     set_dont_touch $clock_gates
 }
 
-synthesize -stages $out_dir/stages
+# SYNTH_PROVABLE leaves out the rewrites that the equivalence proof cannot follow without hints.
+set synth_options {}
+if {[info exists env(SYNTH_PROVABLE)] && $env(SYNTH_PROVABLE) eq "1"} {
+    lappend synth_options -provable
+}
+synthesize -stages $out_dir/stages {*}$synth_options
 write_netlist -flat -paths $out_dir/posadas_clb.v
 
 # Reports
