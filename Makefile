@@ -287,17 +287,49 @@ eco-scan-shift:
 eco-check-model:
 	$(MAKE) --no-print-directory check-model MODEL_VIEWS=$(ECO_VIEWS) MODEL_CHECK=$(ECO)/model_check
 
-# Whole sign-off of the release 1.2 layout, then the project's own checks of what it does not measure
-# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open.
-SIGNOFF_SCRIPTS := check-layout eco-check-targets eco-scan-shift reset-x eco-check-model check-model-bad crc-distance
+# Whole sign-off of each part, then the project's own checks of what it does not measure
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open. The 1.0 GHz part
+# (release 1.2's ECO) comes first, since the grade's frozen check reads its final layout.
+.PHONY: signoff-eco signoff-grade grade-views grade-release-views
 SIGNOFF_FLAGS ?=
-signoff: functional-eco
+signoff:
+	@failed=0; \
+	for part in eco grade; do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory signoff-$$part || failed=$$((failed + 1)); \
+		echo "signoff-$$part took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ $$failed = 0 ]
+
+SIGNOFF_SCRIPTS := check-layout eco-check-targets eco-scan-shift eco-scan-en-delay reset-x eco-check-model \
+	check-model-bad crc-distance
+signoff-eco: functional-eco
 	$(MAKE) --no-print-directory eco-views
 	@failed=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		if $(MAKE) --no-print-directory FROM=eco $$step; then echo "PASS $$step"; \
 		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed = 0 ]
+
+# The 1.2 GHz grade, a layout of its own from the same sources
+GRADE_CONFIG := signoff/$(TOP)_$(GRADE).toml
+GRADE_SCRIPTS := check-layout check-targets scan-shift scan-en-delay reset-x check-model
+GRADE_RELEASE_VIEWS := views/$(GRADE)
+grade-views:
+	$(MAKE) --no-print-directory FROM=grade views $(GRADE_DESIGN)
+
+grade-release-views: grade-views
+	@mkdir -p $(GRADE_RELEASE_VIEWS)
+	cp $(addprefix build/$(TOP)_$(GRADE)/views/$(TOP)_,SS.lib FF.lib) $(GRADE_RELEASE_VIEWS)/
+
+signoff-grade: functional-eco grade-views
+	@failed=0; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for step in $(GRADE_SCRIPTS); do \
+		if $(MAKE) --no-print-directory FROM=grade $$step; then echo "PASS grade $$step"; \
+		else echo "FAIL grade $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	[ $$failed = 0 ]
 
@@ -322,18 +354,22 @@ eco-mutants: $(ECO_SRC)/design.json
 
 # Test
 # Steps after ci-flow need its placed design, so they are counted as failed without a run when it fails.
+# The 1.2 GHz grade's flow then runs through global placement, with its placed checks and early sign-off.
 test:
 	@passed=0; failed=0; placed=1; \
-	for step in function crc-distance ci-flow early equiv check-layout; do \
-		if [ $$step != function ] && [ $$step != crc-distance ] && [ $$step != ci-flow ] && [ $$placed = 0 ]; then \
+	for step in function crc-distance eco:ci-flow eco:early eco:equiv eco:check-layout grade:ci-flow grade:early; do \
+		from=$${step%%:*}; target=$${step#*:}; \
+		[ $$from = $$step ] && from=eco; \
+		[ $$target = ci-flow ] && placed=1; \
+		if [ $$target != function ] && [ $$target != crc-distance ] && [ $$target != ci-flow ] && [ $$placed = 0 ]; then \
 			echo "FAIL $$step (not run: no placed design)"; failed=$$((failed + 1)); continue; \
 		fi; \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory FROM=eco $$step; then \
+		if $(MAKE) --no-print-directory FROM=$$from $$target; then \
 			echo "PASS $$step"; passed=$$((passed + 1)); \
 		else \
 			echo "FAIL $$step"; failed=$$((failed + 1)); \
-			if [ $$step = ci-flow ]; then placed=0; fi; \
+			if [ $$target = ci-flow ]; then placed=0; fi; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
