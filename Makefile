@@ -233,6 +233,15 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
 	@ls -l $@
 
+# The grade's picture, from its own final layout
+GRADE_PNR := build/$(TOP)_$(GRADE)/pnr
+grade-picture: runs/layout_$(GRADE).png
+runs/layout_$(GRADE).png: $(GRADE_PNR)/final.def flow/picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_PNR)/final.def IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(GRADE_PNR)/picture.log 2>&1 \
+		|| { tail -20 $(GRADE_PNR)/picture.log; exit 1; }
+	@ls -l $@
+
 # Functional ECO of release 1.2
 # The start is release 1.1's final layout, rebuilt from the frozen sources and
 # held to the released DEF. The new netlist comes from the patched sources,
@@ -290,7 +299,7 @@ eco-check-model:
 # Whole sign-off of each part, then the project's own checks of what it does not measure
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open. The 1.0 GHz part
 # (release 1.2's ECO) comes first, since the grade's frozen check reads its final layout.
-.PHONY: signoff-eco signoff-grade grade-views grade-release-views
+.PHONY: signoff-eco signoff-grade grade-views grade-release-views grade-picture
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \

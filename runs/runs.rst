@@ -261,6 +261,37 @@ the standard-cell area without macros.
      - 11,407
      - 24_release_signoff.rst, 24_signoff_excerpt.txt
 
+   * - 25 1.2 GHz grade, baseline with release 1.2's settings
+     - 02a7d0b
+     - route, sign-off slack on the routed DEF
+     - +73.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     -
+     - 25_grade_baseline.rst
+   * - 26 1.2 GHz grade, first closure attempt
+     - 6ddd8b0
+     - GDS, sign-off FAIL on record only
+     - +55.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,514
+     - 26_grade_attempt_1.rst
+   * - 27 1.2 GHz grade, synthesis for the rtl proof (not taken)
+     - 6ddd8b0, SYNTH_PROVABLE=1
+     - GDS, sign-off equiv and rtl
+     - +25.0 (flow)
+     -
+     - +10.1 (flow)
+     -
+     -
+     -
+     - 27_grade_provable_synthesis.rst
+
 runs/signoff.csv holds the main figures of the last whole run, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.
