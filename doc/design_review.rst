@@ -468,9 +468,8 @@ section's name.
        short-path branches and not in front of the pin. Each skewed group is
        listed with both figures. The count scan closes by SLVT or by a split
        of its prefix add.
-     - run 26 [PENDING], run 27 [PENDING] and run 28 [PENDING], each with
-       every skewed group's setup gain at SS and hold cost at FF, before and
-       after
+     - run 26, where no group needed skew and none was used (the memories'
+       clocks within +31.6 ps of the registers' mean at SS)
    * - G2
      - high
      - The 90 ps repair margin was an 85 ps setup bar with some room, not a
@@ -494,9 +493,8 @@ section's name.
        or with the last tree's launch-to-capture skew added to the placement
        figure. The clock step bounds the skew of the listed register groups.
      - run 25 (every group after the tree and on the routed layout, the
-       worst path only at placement), run 26 [PENDING], run 27 [PENDING] and
-       run 28 [PENDING], each listing every group at placement and after the
-       tree
+       worst path only at placement) and run 26 (every group after the tree
+       and on the final layout)
    * - G4
      - medium
      - The port budgets stay in picoseconds, so each port group loses
@@ -539,8 +537,8 @@ section's name.
        RTL change under the plan's rule), and hold delay on the short
        branches instead of in front of the pin.
      - run 25 (+102.8 ps in the flow and +106.6 ps with sign-off's
-       extraction on the routed baseline, so no lever was needed),
-       run 26 [PENDING] and run 29 [PENDING]
+       extraction on the routed baseline, so no lever was needed) and
+       run 26 (+67.6 ps with sign-off's extraction on the final layout)
    * - V2
      - high
      - The allowance a was to be measured on the grade's own layout, which
@@ -551,7 +549,9 @@ section's name.
        ones, and over the worst path, and the first attempt builds with
        15 ps + a. Should sign-off read below the flow by more than a on an
        attempt's layout, a is measured again, once.
-     - run 25 (a = 5.3 ps, ``setup_margin`` 21 ps), run 26 [PENDING]
+     - run 25 (a = 5.3 ps, ``setup_margin`` 21 ps) and run 26, where
+       sign-off read the final layout at +55.2 ps against the flow's
+       +48.5 ps, so a was not measured again
    * - V3
      - medium
      - The closure steps were out of flow order, with the constraints last,
@@ -562,7 +562,7 @@ section's name.
        reset branch, clock tree with its skew target, Vt and sizing by
        repair on propagated clocks, and the last hold repair. Each attempt
        is a full rebuild from synthesis.
-     - run 25, run 26 [PENDING]
+     - runs 25 and 26
    * - V4
      - medium
      - The 50 ps register skew target was neither checked nor aimed at.
@@ -572,15 +572,16 @@ section's name.
        check-targets reads, 60 ps for release 1.2 and 50 ps for the grade,
        whose tree aims at 25 ps. No useful skew is used, so the exception
        for useful-skew groups has no groups and is dropped.
-     - check-targets on the grade's final layout, run 26 [PENDING] and
-       run 29 [PENDING]
+     - check-targets on the grade's final layout in run 26 (30.2 ps at SS,
+       19.5 ps at FF)
    * - V5
      - medium
      - As set up, the grade got no spare cells, because only release 1.2's
        ECO placed them and the grade's layout from RTL has no ECO.
      - The grade's settings place the spares with the global placement,
        with ``SDFHx1`` scan flops on ``clk`` stitched into the chains.
-     - run 26 [PENDING] (spare report, chain lengths, scan shift)
+     - run 26 (504 spare cells in 56 clusters, the 56 spare flops in the
+       core chains of 590 or 591 flops, scan shift passing)
    * - V6
      - medium
      - Release 1.1's scripts and constraints were edited for the grade, which
@@ -622,7 +623,7 @@ section's name.
        four 1.0 GHz layouts read it 8.4 to 14.3 ps below), and the 21 ps
        margin is small against the +64 ps or more that every group kept on
        the baseline.
-     - run 26 [PENDING]
+     - run 26 (sign-off +55.2 ps against the flow's +48.5 ps)
 
 Smaller points went into the specification as well. From the first round,
 each group's first estimate comes from its 1.0 GHz records, the count update

@@ -12,7 +12,9 @@ specification, and how it is built in the Posadas-CLB specification.
 Release 1.2 is release 1.1's layout with the pass signature patched in as a
 functional ECO. The layout and every view below come from that ECO (run 21),
 and every figure we measured on them names its run, power and static drop
-included. Release 1.1 stays reproducible from commit 3a42327.
+included. Release 1.1 stays reproducible from commit 3a42327. Release 1.3
+adds a 1.2 GHz grade of the same block, with the same pins and LEF, and
+the section The 1.2 GHz grade gives what differs for it.
 
 Changes in release 1.2
 ======================
@@ -94,7 +96,223 @@ c48 87.1, 132.0            c49 106.0, 132.0           c50 124.9, 132.0          
 c52 162.7, 132.0           c53 181.5, 132.0           c54 200.4, 132.0           c55 219.3, 132.0
 =========================  =========================  =========================  =========================
 
+The 1.2 GHz grade
+=================
 
+Release 1.3 adds a faster part for the same place on the die. It is a layout
+of its own, built from release 1.2's sources with ``clk`` at 833 ps
+(1.2 GHz), and it keeps release 1.2's function, registers, throughput and
+ID. Both parts read ID 0xC1B0020C, so software cannot tell them apart over
+the ring. The rest of these notes holds for the grade as well, except for
+what this section gives. Its figures come from the grade's final layout
+(run 26).
+
+What the chip sees differently:
+
+* ``clk`` runs at 833 ps at SS, with the same uncertainties and OCV. The
+  ring clock and scan shift stay at 10 ns.
+* The port budgets keep their picoseconds (atom 450 ps, pair 500 ps, bus
+  400 ps, ring 4.0 ns), so the block's own share of each ``clk`` cycle is
+  167 ps shorter. The constraints bound the reset pins and the crossings to
+  one core period of the grade, 833 ps.
+* Outline, pins, pin order and supply pins are release 1.2's, shape for
+  shape (sign-off's frozen check against release 1.2's final layout), and
+  the grade's LEF is byte for byte ``views/posadas_clb.lef``.
+* The timing models, clock insertion, scan chains, spare cells and power are
+  the grade's own, as given below.
+
+``make grade-views`` writes the grade's views into
+``build/posadas_clb_1200/views/`` from its final layout, under the file names
+of Hand-off views. ``views/1200/`` holds its two timing models for commit,
+and every whole sign-off of the grade compares them, and its LEF with
+release 1.2's, with what it has just built. The constraints come from
+``constraints/posadas_clb_1200_func.sdc`` and ``_shift.sdc``, and the chain
+order is in ``build/posadas_clb_1200/pnr/scan_chains.txt``. The models of
+both parts name the cell ``posadas_clb``, so the chip must read the views of
+one part only.
+
+Timing models
+-------------
+
+The table compares the grade's models with release 1.2's at the worst port
+of each group. As in Force-return bus, the inputs are driven by a BUFx4 and
+each output is loaded with 10 fF, and every figure counts from the edge at
+the block's clock pin (``ring_clk`` for the ring ports, ``clk`` for the
+others). Setup is how long before the edge an input must arrive, and hold
+how long after the edge it must stay. A negative setup lets the data arrive
+after the edge.
+
+============================  =======  =========  =======  =======  =========  =======
+Figure (ps)                   SS, 1.2  SS, grade  Change   FF, 1.2  FF, grade  Change
+============================  =======  =========  =======  =======  =========  =======
+atom inputs, setup            35.6     5.0        -30.6    3.4      -5.8       -9.2
+atom inputs, hold             168.9    182.9      +14.0    106.9    110.3      +3.4
+``atom_ready``, latest        570.5    453.6      -116.9   320.1    251.9      -68.2
+``atom_ready``, earliest      396.3    395.4      -0.9     225.8    217.8      -8.0
+``pair_ready``, setup         32.3     -29.4      -61.7    16.9     -22.9      -39.8
+``pair_ready``, hold          158.8    177.3      +18.5    91.3     105.6      +14.3
+pair outputs, latest          483.9    443.7      -40.2    276.7    253.8      -22.9
+pair outputs, earliest        368.6    361.8      -6.8     206.4    207.5      +1.1
+``fr_in``, setup              -25.9    -11.5      +14.4    -33.5    -26.7      +6.8
+``fr_in``, hold               175.8    194.2      +18.4    108.5    113.6      +5.1
+``fr_out``, latest            485.5    479.8      -5.7     263.9    255.0      -8.9
+``fr_out``, earliest          357.1    377.0      +19.9    203.9    208.6      +4.7
+``ring_in``, setup            549.6    448.0      -101.6   287.1    226.2      -60.9
+``ring_in``, hold             74.7     112.1      +37.4    50.6     72.8       +22.2
+``ring_out``, latest          338.9    330.7      -8.2     177.2    179.7      +2.5
+``ring_out``, earliest        243.0    285.8      +42.8    135.8    161.2      +25.4
+``scan_in``, setup            72.9     -45.0      -117.9   22.0     -35.7      -57.7
+``scan_in``, hold             159.1    195.8      +36.7    98.9     114.7      +15.8
+``scan_out``, latest          477.3    452.0      -25.3    263.3    252.8      -10.5
+``scan_out``, earliest        374.4    361.6      -12.8    208.2    209.9      +1.7
+============================  =======  =========  =======  =======  =========  =======
+
+At SS the setup figures and the latest outputs fall in every group but
+``fr_in``, which must now arrive 14.4 ps earlier. They fall most at
+``atom_ready`` and at the ``scan_in`` and ``ring_in`` captures. The hold
+figures rise at every input, by 14.0 to 37.4 ps at SS and 3.4 to 22.2 ps at
+FF, and the earliest outputs of the bus and the ring come later, as do the
+earliest clock paths (Clocks below). Take ``pair_ready`` at SS as an
+example. Release 1.2's model needs it 32.3 ps before the edge at the pin and
+held for 158.8 ps after it. The grade's takes it up to 29.4 ps after the
+edge but needs it held for 177.3 ps.
+
+``make check-model`` with the grade's constraints gives the margins below at
+833 ps, beside release 1.2's at 1,000 ps from Port budgets. Every group
+passes at both corners. The setup margins are smaller, because the budgets
+keep their picoseconds in a shorter cycle. The FF hold margins, which the
+chip may leave as clock skew between a neighbour and the block, stay within
+5 ps of release 1.2's except in the pair output group (24.9 against 34.2 ps)
+and the scan group (15.3 against 29.0 ps).
+
+========  ==================  =================  ==================  =================
+Group     SS setup (ps)       SS hold (ps)       FF setup (ps)       FF hold (ps)
+          1.2, grade          1.2, grade         1.2, grade          1.2, grade
+========  ==================  =================  ==================  =================
+atom in   +159.2, +73.2       +60.9, +55.9       +321.3, +203.8      +21.3, +20.1
+pair out  +173.0, +56.9       +70.3, +60.5       +300.5, +170.3      +34.2, +24.9
+bus in    +326.0, +135.3      +56.4, +50.8       +448.5, +272.6      +21.3, +19.9
+bus out   +298.5, +146.2      +65.8, +74.9       +430.3, +274.7      +31.8, +33.9
+ring in   +5,008.5, +5,063.6  +43.2, +47.8       +5,330.1, +5,362.7  +14.2, +17.6
+ring out  +5,471.3, +5,522.2  +80.1, +74.1       +5,588.2, +5,611.4  +36.8, +32.5
+scan      +173.3, +73.5       +70.2, +42.1       +323.6, +177.0      +29.0, +15.3
+========  ==================  =================  ==================  =================
+
+Clocks
+------
+
+The grade's models give the clock tree delays below, with each clock pin
+driven by a BUFx4. Against release 1.2's, the earliest ``clk`` path is
+15.1 ps later at SS and the latest 3.3 ps later, the ``ring_clk`` tree is
+40.5 to 48.5 ps later, and both clock pins load the chip's tree with about
+half the capacitance.
+
+============  ======  ========  ======  ========  ===============
+Clock         Corner  Earliest  Latest  Midpoint  Pin capacitance
+============  ======  ========  ======  ========  ===============
+``clk``       SS      233.6     286.4   260.0     7.1 to 7.4 fF
+``clk``       FF      133.0     160.6   146.8     7.3 to 7.6 fF
+``ring_clk``  SS      173.7     182.9   178.3     2.6 to 2.9 fF
+``ring_clk``  FF      102.0     108.5   105.3     2.8 to 3.1 fF
+============  ======  ========  ======  ========  ===============
+
+On the final layout, check-targets reads the latest arrival at the ``clk``
+registers from the clock port, with the constraints' driver and their 5%
+late derate, at 267.1 to 297.2 ps at SS (mean 280.4 ps, 30.2 ps of skew over 17,126 registers)
+and 149.7 to 169.2 ps at FF (mean 160.7 ps, 19.5 ps of skew). Release 1.2's
+final layout read 261.0 to 316.4 ps at SS (run 21). The memories take their
+edge within +31.6 ps of the registers' mean, and the ``ring_clk`` registers
+have a mean of 195.7 ps with 1.7 ps of skew at SS. As for release 1.2, the
+port budgets count from the registers' mean and ``make check-model`` from
+the midpoint.
+
+Scan
+----
+
+The grade has the same 30 chains and scan pins. Every flop is a scan flop
+except the nine flops of the reset synchronizers, which gives 17,410 scan
+flops, the 56 spare flops among them. The scan shift simulation measured
+each chain's length and inversion (run 26):
+
+============  =====  ===============  ==================================================
+Clock         Flops  At ``scan_out``  Chains
+============  =====  ===============  ==================================================
+``ring_clk``  290    true             0
+``clk``       590    true             2, 4, 5, 7, 8, 10, 11, 13, 14, 16, 17, 19, 20, 22,
+                                      23, 25, 26, 28, 29
+``clk``       591    inverted         1, 3, 6, 9, 12, 15, 18, 21, 24, 27
+============  =====  ===============  ==================================================
+
+The longest chain loads in 591 cycles (5.91 us). The ``scan_en`` tree
+reaches the last of its 17,781 pins 2,196.3 ps after the block's pin at SS
+without derate, and 2,271.6 ps with the worst SE setup (run 26), so the
+tester must change ``scan_en`` at least that long before the next edge of
+either clock.
+
+Spare cells
+-----------
+
+The grade places 504 spare cells in 56 clusters with the global placement,
+so that the clock tree and the detailed placer work around them. A cluster
+holds the cells of release 1.2's clusters under the same names, except that
+its flop is an ``SDFHx1`` scan flop with its clock on ``clk``, its scan
+enable on ``scan_en`` and its scan input and output in a ``clk`` chain. A
+change that uses it therefore keeps scan coverage. The flop's data input is
+tied low through the cluster's tie cell (net ``spare_cNN_low``), as are the
+inputs of the other cells, whose outputs are open. The place stage sized
+the flop of c38 up to ``SDFHx2``. The clusters lie on the same 18.9 by
+20.0 um grid, clear of the same regions, with four more at the match units
+(east and west), the count unit and the stream engine, but their points are
+not all release 1.2's. Centres, from the grade's ``spares.txt``:
+
+=========================  =========================  =========================  =========================
+Cluster, x, y (um)         Cluster, x, y (um)         Cluster, x, y (um)         Cluster, x, y (um)
+=========================  =========================  =========================  =========================
+c00 11.6, 12.2             c01 30.5, 12.2             c02 49.4, 12.2             c03 68.2, 12.2
+c04 87.1, 12.2             c05 106.0, 12.2            c06 124.9, 12.2            c07 143.8, 12.2
+c08 162.7, 12.2            c09 181.5, 12.2            c10 200.4, 12.2            c11 219.3, 12.2
+c12 11.6, 32.1             c13 30.5, 32.1             c14 49.4, 32.1             c15 87.1, 32.1
+c16 143.8, 32.1            c17 162.7, 32.1            c18 181.5, 32.1            c19 200.4, 32.1
+c20 219.3, 32.1            c21 74.9, 34.8 (m. west)   c22 175.1, 44.8 (m. east)  c23 11.6, 52.1
+c24 30.5, 52.1             c25 49.4, 52.1             c26 68.2, 52.1             c27 87.1, 52.1
+c28 143.8, 52.1            c29 162.7, 52.1            c30 200.4, 52.1            c31 219.3, 52.1
+c32 11.6, 112.0            c33 30.5, 112.0            c34 49.4, 112.0            c35 68.2, 112.0
+c36 87.1, 112.0            c37 124.9, 112.0           c38 143.8, 112.0           c39 162.7, 112.0
+c40 181.5, 112.0           c41 200.4, 112.0           c42 219.3, 112.0           c43 115.0, 114.8 (stream)
+c44 86.1, 124.7 (count)    c45 11.6, 132.0            c46 30.5, 132.0            c47 49.4, 132.0
+c48 68.2, 132.0            c49 106.0, 132.0           c50 124.9, 132.0           c51 143.8, 132.0
+c52 162.7, 132.0           c53 181.5, 132.0           c54 200.4, 132.0           c55 219.3, 132.0
+=========================  =========================  =========================  =========================
+
+Power and static drop
+---------------------
+
+Power on the workload run at 833 ps is 94.38 mW at TT (run 26): 67.22 mW in
+the memories, taken at 3.6 mW a bank and 4.8 mW for the count memory (the
+same energy per access at 1.2 times the rate), and 27.16 mW of logic, of
+which the clock network takes 7.21 mW, the flops 12.38 mW and the other
+cells 7.57 mW. Release 1.2 draws 78.2 mW with 21.9 mW of logic. Leakage at
+TT is 0.088 mW in LVT cells, 0.032 mW in SLVT cells and 1.16 mW in the
+memories, against 0.086, 0.030 and 1.16 mW in release 1.2.
+
+=======  ================================  ===============  =======================================
+Rail     Block, from its M9 pins (run 26)  Block's share    Left for the chip, bumps to the M9 pins
+=======  ================================  ===============  =======================================
+``VDD``  0.68% (4.73 mV)                   1% (7 mV)        2.32%
+``VSS``  0.62% (4.34 mV)                   1% (7 mV)        2.38%
+=======  ================================  ===============  =======================================
+
+The worst VDD drop is at the count memory again, and the worst VSS drop at a
+clock buffer of match unit 2 (x 41.3, y 83.2 um). The grade draws about 1.2
+times release 1.2's current, so the drops along M9 that Abstract gives grow
+by about that factor, to about 3.5 mV on the strap over the count memory by
+our estimate.
+
+The grade's paths through the memories, its power and its drop are estimates
+for the same reasons as release 1.2's (Estimates and unchecked items).
+Sign-off's own draw of 72 DRC windows found no marker beyond the stock
+classes on the grade's layout (run 26). The further draws are run 30
+[PENDING].
 
 Hand-off views
 ==============
@@ -349,8 +567,8 @@ and the last node's ``ring_out`` returns to the ring controller. Each node
 adds one ``ring_clk`` register stage. A request is executed by the node whose
 position in the chain equals its hop count, counting the first node as 0, so
 the chip's ring order fixes each binner's hop. All four binners read the same
-ID (0xC1B0020C at 12 match units in release 1.2), and software tells them
-apart by hop.
+ID (0xC1B0020C at 12 match units in release 1.2 and in the grade), and
+software tells them apart by hop.
 
 Scan
 ====

@@ -3,11 +3,109 @@ Posadas-CLB release note
 =========================
 
 Posadas-CLB is the cell-list binner of the molecular-dynamics node chip,
-one of four identical copies, as a flat hard macro in ASAP7 at 1.0 GHz. It
-bins each frame of atoms into eight cell-memory banks, streams the half shell
-of every home cell past twelve match units and sends the passing pairs on a
-two-lane pair link. A 256-bit force-return bus crosses it through two register
-stages, and a register ring on its own clock carries configuration and status.
+one of four identical copies, as a flat hard macro in ASAP7 at 1.0 GHz and,
+from release 1.3, at 1.2 GHz. It bins each frame of atoms into eight
+cell-memory banks, streams the half shell of every home cell past twelve
+match units and sends the passing pairs on a two-lane pair link. A 256-bit
+force-return bus crosses it through two register stages, and a register ring
+on its own clock carries configuration and status.
+
+Release 1.3
+===========
+
+Release 1.3 adds a 1.2 GHz grade of the block for the same place on the
+die. It is a new layout from release 1.2's sources (the frozen RTL with the
+patches in ``eco/``), signed off with ``clk`` at 833 ps, and it has release
+1.2's function, outline, pins, LEF and ID (0xC1B0020C). Release 1.2 stays
+the 1.0 GHz part, and its ECO layout still rebuilds byte for byte.
+
+* ``make FROM=grade`` builds the grade into ``build/posadas_clb_1200`` with
+  its own constraints (``core_period`` 833) and its own layout settings
+  (``flow/grade_1200.tcl``) over the common scripts, whose defaults leave
+  release 1.2's build as it was. Its sign-off configuration,
+  ``signoff/posadas_clb_1200.toml``, has the specification's limits with
+  the core period at 833 ps and the memories at 3.6 mW a bank and 4.8 mW
+  for the count memory, and holds outline, pins and pin order to release
+  1.2's final layout.
+* The baseline, laid out with release 1.2's settings, already met 833 ps
+  at every group after the clock tree (run 25). The grade's settings then
+  cut the repair margin from 90 to 21 ps, from the flow's measured
+  correlation with sign-off, aimed the tree at 25 ps of skew under a
+  register skew limit of 50 ps, gave ``atom_ready`` and ``pair_valid``
+  their own branch of the synchronized core reset, and limited the last
+  hold repair to ends that miss its margin (run 26). No RTL change, useful
+  skew or timing exception was needed.
+* The 504 spare cells in 56 clusters are placed with the global placement,
+  and each cluster's flop is a scan flop on ``clk`` in a chain (``SDFHx1``,
+  with one sized up to ``SDFHx2``).
+* A synthesis setting that the rtl proof follows more easily left 68
+  points to the random runs instead of 80 and cost 23.5 ps of setup in the
+  flow, so it was not taken (run 27).
+* Sign-off of the final layout (run 26) passed 30 checks and failed only
+  ``record``, because the grade had no row yet. Setup is +55.2 ps at SS,
+  worst from ``u_match[11].u_unit.round_2[11]`` to ``square_3[35]``, and
+  hold +9.0 ps at FF on a scan link. The block has 50,204 logic cells
+  (50,299 cells synthesized) and 11,514 um² of cells on the same 33,292 um²
+  die, with 508,365 um of wire. Throughput is 1,000 records and 11,749 pair
+  tests per kcycle.
+* Power on the workload at TT is 94.38 mW, with 27.16 mW of logic against
+  the grade's goal of at most 28.9 mW. Leakage at TT is 0.088 mW in LVT
+  cells, 0.032 mW in SLVT cells and 1.16 mW in the memories (release 1.2:
+  0.086, 0.030 and 1.16 mW). The static drop is 0.68% on ``VDD`` (4.73 mV)
+  and 0.62% on ``VSS`` (4.34 mV), within the block's own 1%.
+* check-targets gives 2.9% SLVT of 73,039 cells, 17,410 scan flops (the 56
+  spare flops among them) and 9 plain flops in the reset synchronizers. The
+  ``clk`` registers take the edge at 267.1 to 297.2 ps at SS (mean
+  280.4 ps), a skew of 30.2 ps over 17,126 registers against 50 ps, with
+  the memories within +31.6 ps of the mean. At FF the mean is 160.7 ps and
+  the skew 19.5 ps, and ``ring_clk`` has a mean of 195.7 ps and 1.7 ps of
+  skew at SS.
+* The scan shift simulation passes through all 30 chains (290 ``ring_clk``
+  flops in chain 0, 590 or 591 in the others). The ``scan_en`` tree takes
+  2,196.3 ps to the last of its 17,781 pins at SS without derate, and
+  2,271.6 ps with the worst SE setup, against 5,000 ps. The four-state
+  reset simulation passes.
+* equiv is proved, and rtl proves all points of the RTL but 80 of 53,243
+  (``u_count.crc_value``), which rest on sign-off's 64 random runs of
+  20,000 cycles.
+* The timing models pass ``make check-model`` in every port group at 833 ps
+  at SS and FF, with the least setup margin +56.9 ps (pair output, SS) and
+  the least hold margin +15.3 ps (scan, FF). The LEF is byte for byte
+  release 1.2's, and the committed models in ``views/1200/`` equal the
+  rebuilt ones.
+
+The chip sees the same pins, LEF and ID, ``clk`` at 833 ps, and new timing
+models, clock insertion, scan chains and spare cells, as the integration
+notes describe in their section The 1.2 GHz grade.
+
+These stay open at release 1.3:
+
+* Release 1.2's logic power stays listed as it is, 21.90 mW, 0.10 mW over
+  the 0.5 mW that its ECO was allowed above release 1.1.
+* Sign-off's rtl check rests the grade's 80 points of ``u_count.crc_value``
+  on its random runs, which found no difference.
+* The memory figures, power and drop included, are estimates, because the
+  memories' views are typical only and their powers are assumed.
+* The grade's DRC windows beyond sign-off's own draw are not drawn yet, and
+  run 30 [PENDING] gives them.
+
+Sign-off of release 1.3
+-----------------------
+
+===  =====================================================  ==========================================
+Run  What                                                   Result
+===  =====================================================  ==========================================
+25   baseline at 833 ps with release 1.2's settings,        every group met after the tree; repair
+     routed, and the flow against sign-off on one layout    margin 15 + 5.3 ps from the correlation,
+                                                            rounded up to 21 ps
+26   first closure attempt with the grade's settings, to    30 checks pass, ``record`` failed with no
+     the final layout, and a whole sign-off                 row; setup +55.2 ps, hold +9.0 ps
+27   a synthesis for a complete rtl proof                   68 points still on random runs, 23.5 ps of
+                                                            setup lost; not taken
+29   whole sign-off of the same layout, figures recorded    [PENDING]
+30   DRC draws on the grade's layout                        [PENDING]
+31   release sign-off of both parts from a clean checkout   [PENDING]
+===  =====================================================  ==========================================
 
 Release 1.2
 ===========
