@@ -292,6 +292,17 @@ the standard-cell area without macros.
      -
      - 27_grade_provable_synthesis.rst
 
-runs/signoff.csv holds the main figures of the last whole run, written by
+   * - 29 1.2 GHz grade, whole sign-off, figures recorded
+     - 94740d4
+     - GDS, SIGNOFF PASS
+     - +55.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,514
+     - 29_grade_whole_signoff.rst, 29_signoff_excerpt.txt
+
+runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.

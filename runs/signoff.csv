@@ -21,6 +21,29 @@ posadas_clb,setup_slack_ns,0.106927
 posadas_clb,synth_cells,48180
 posadas_clb,timed_endpoints,71708
 posadas_clb,wire_length_um,507713
+posadas_clb_1200,bench_count_records_per_kcycle,1000
+posadas_clb_1200,bench_credit_stall_cycles,99
+posadas_clb_1200,bench_cycles,28007
+posadas_clb_1200,bench_pair_tests_per_kcycle,11749
+posadas_clb_1200,bench_pair_tests_poisson_per_kcycle,5228
+posadas_clb_1200,bench_pair_tests_threshold0_per_kcycle,11845
+posadas_clb_1200,bench_records_per_kcycle,1000
+posadas_clb_1200,bench_scatter_records_per_kcycle,1001
+posadas_clb_1200,bench_scatter_stall_permille,77
+posadas_clb_1200,cell_area_um2,11514.4
+posadas_clb_1200,core_area_um2,31690
+posadas_clb_1200,die_area_um2,33291.7
+posadas_clb_1200,excepted_endpoints,792
+posadas_clb_1200,exceptions,10
+posadas_clb_1200,hold_slack_ns,0.008954
+posadas_clb_1200,logic_power_mw,27.1631
+posadas_clb_1200,max_delays_ns,0.833
+posadas_clb_1200,period_ns,0.833
+posadas_clb_1200,power_mw,94.3828
+posadas_clb_1200,setup_slack_ns,0.055191
+posadas_clb_1200,synth_cells,50299
+posadas_clb_1200,timed_endpoints,72380
+posadas_clb_1200,wire_length_um,508365
 posadas_clb_eco,bench_count_records_per_kcycle,1000
 posadas_clb_eco,bench_credit_stall_cycles,99
 posadas_clb_eco,bench_cycles,27583
