@@ -506,8 +506,8 @@ section's name.
        ``pair_valid`` take the synchronized core reset through a branch of
        their own to the AND gate beside each pin group.
      - check-model of the grade's SS and FF models against the port budgets
-       at 833 ps, and sign-off's slack per port group, in run 29 [PENDING]
-       and run 31 [PENDING]
+       at 833 ps in run 26 (worst +56.9 ps setup at SS, +15.3 ps hold at
+       FF), and sign-off's port budgets in run 29, which passed
    * - G5
      - medium
      - A multicycle path on the hash scale relaxes only the arcs from the
@@ -522,7 +522,8 @@ section's name.
        paths per endpoint.
      - run 25, where the six worst paths to the scale registers all start
        at the configuration, so no multicycle path is used, and sign-off's
-       exceptions check in run 29 [PENDING]
+       exceptions check in run 29, which passed (10 exceptions, each with
+       its reason)
    * - V1
      - high
      - The count update, from the count memory's read data through the
@@ -600,7 +601,8 @@ section's name.
        so a difference from release 1.2's abstract could never show.
      - Sign-off compares it with release 1.2's ``views/posadas_clb.lef``.
        ``views/1200`` holds the grade's two timing models only.
-     - run 29 [PENDING]
+     - run 29, whose rebuilt check passed with the grade's LEF equal to
+       release 1.2's
    * - V8
      - low
      - Figures were mislabelled. The "third attempt of run 21" is that run's

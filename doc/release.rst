@@ -102,7 +102,7 @@ Run  What                                                   Result
      the final layout, and a whole sign-off                 row; setup +55.2 ps, hold +9.0 ps
 27   a synthesis for a complete rtl proof                   68 points still on random runs, 23.5 ps of
                                                             setup lost; not taken
-29   whole sign-off of the same layout, figures recorded    [PENDING]
+29   whole sign-off of the same layout, figures recorded    SIGNOFF PASS, 30 checks, the same figures
 30   DRC draws on the grade's layout                        [PENDING]
 31   release sign-off of both parts from a clean checkout   [PENDING]
 ===  =====================================================  ==========================================

@@ -17,39 +17,42 @@ The picture is release 1.2's layout, and the grade's is `runs/layout_1200.png`.
 
 **Release 1.2** adds the pass signature: each pass sums the CRC-32 of the records it keeps, a frame whose two passes differ in signature is flagged bad, STATUS[4] gives that cause, and ID reads revision 0x02. It went onto release 1.1's routed layout as a functional ECO (`make functional-eco`, run 21): the start is release 1.1's final layout rebuilt from the frozen sources and held to its released DEF, the new and changed registers' cones are copied in with every start cell locked, and 504 spare cells are placed for later metal-only changes. The whole sign-off of the ECO layout (run 22) gave 29 passing checks with no margin given away; the release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit c042100 with an empty build folder (run 24), rebuilt both layouts and the views, gave SIGNOFF PASS with 31 checks under the release bars and the same figures, and passed the project's own checks. [signoff/pending](signoff/pending) is empty. Release 1.0 stays reproducible from commit ef0c43b and release 1.1 from commit 3a42327.
 
-**Release 1.3** adds the 1.2 GHz grade, a new layout from release 1.2's sources (`make FROM=grade`) with its own constraints, layout settings (`flow/grade_1200.tcl`) and sign-off configuration (`signoff/posadas_clb_1200.toml`), and with release 1.2's function, ID, pins and LEF. Every group met 833 ps without an RTL change, useful skew or timing exception (runs 25 and 26). The whole sign-off of its final layout (run 26) passed every check but `record`, which had no row for the grade yet, and run 29 [PENDING] records its figures. The release sign-off of both parts from a clean checkout is run 31 [PENDING], and the grade is not signed off until it passes. The release note is [doc/release.rst](doc/release.rst), and chip integration, the grade's differences included, is described in [doc/integration.rst](doc/integration.rst).
+**Release 1.3** adds the 1.2 GHz grade, a new layout from release 1.2's sources (`make FROM=grade`) with its own constraints, layout settings (`flow/grade_1200.tcl`) and sign-off configuration (`signoff/posadas_clb_1200.toml`), and with release 1.2's function, ID, pins and LEF. Every group met 833 ps without an RTL change, useful skew or timing exception (runs 25 and 26). The whole sign-off of its final layout gave SIGNOFF PASS with 30 checks and recorded its figures (run 29, commit 423d970). The release sign-off of both parts from a clean checkout is run 31 [PENDING], and the grade is not signed off until it passes. The release note is [doc/release.rst](doc/release.rst), and chip integration, the grade's differences included, is described in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and measured results
 
-Every figure names its run. Release 1.2's come from run 22, the whole sign-off
-of the ECO layout that recorded the figures, unless another run is named, and
-release 1.1's figure stands beside each that the ECO could move. The grade's
-come from run 26, the whole sign-off of its final layout.
+Every figure names its run. Release 1.2's come from run 22 at commit
+329a3e6, the whole sign-off of the ECO layout that recorded the figures,
+unless another run is named, and release 1.1's figure stands beside each that
+the ECO could move. The grade's come from run 29 at commit 423d970, the
+recorded whole sign-off of the layout that run 26 built with the settings of
+commit 6ddd8b0, and its project checks (check-targets, scan-shift,
+check-model) from run 26 on the same layout.
 
 | target | specification | 1.0 GHz, release 1.2 | 1.2 GHz grade, release 1.3 |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty; the grade at 1.2 GHz (833 ps) | setup slack +106.9 ps (func SS; 1.1: +106.9); the ECO's own bar +85 ps (run 22, sign-off slack and goals) | setup slack +55.2 ps (func SS, `u_match[11].u_unit.round_2[11]` to `square_3[35]`) (run 26, sign-off slack) |
-| hold | met at FF, 10 ps uncertainty | +9.4 ps (func and shift, FF; 1.1: +9.4); the ECO's own bar +8 ps (run 22, sign-off slack and goals) | +9.0 ps (func and shift, FF, a scan link) (run 26, sign-off slack) |
-| ring clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in both modes; crossings bounded by one core period (run 22, sign-off slack and crossings) | met in both modes; crossings bounded by one core period, 833 ps (run 26, sign-off slack and crossings) |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF (run 22, sign-off slack) | both timed at SS, TT and FF (run 26, sign-off slack) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty; the grade at 1.2 GHz (833 ps) | setup slack +106.9 ps (func SS; 1.1: +106.9); the ECO's own bar +85 ps (run 22, sign-off slack and goals) | setup slack +55.2 ps (func SS, `u_match[11].u_unit.round_2[11]` to `square_3[35]`) (run 29, sign-off slack) |
+| hold | met at FF, 10 ps uncertainty | +9.4 ps (func and shift, FF; 1.1: +9.4); the ECO's own bar +8 ps (run 22, sign-off slack and goals) | +9.0 ps (func and shift, FF, a scan link) (run 29, sign-off slack) |
+| ring clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in both modes; crossings bounded by one core period (run 22, sign-off slack and crossings) | met in both modes; crossings bounded by one core period, 833 ps (run 29, sign-off slack and crossings) |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF (run 22, sign-off slack) | both timed at SS, TT and FF (run 29, sign-off slack) |
 | scan and clock gating | full scan, gating throughout | 17,354 scan flops in 30 chains (longest 600); 371 clock gates; shift simulation through every chain passes (run 22, check-targets and scan-shift) | 17,410 scan flops in 30 chains (longest 591), the 56 spare flops among them; shift simulation through every chain passes (run 26, check-targets and scan-shift) |
 | port budgets | atom 450 ps, pair 500 ps, bus 400 ps in and out, ring 4.0 ns | held by the SDC; through the SS and FF timing models every port group has positive setup and hold slack (worst +159.2 ps setup at SS, +14.2 ps hold at FF) (run 21's views, check-model) | held by the grade's SDC; through its models at 833 ps every port group has positive setup and hold slack (worst +56.9 ps setup at SS, +15.3 ps hold at FF) (run 26's views, check-model) |
-| outline and pins | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze; pins fixed at release | die 230.904 x 144.180 um (1.601:1), frozen at 46.05%; pins, pin order and outline those of release 1.1 (frozen check), LEF byte for byte release 1.1's (run 22, frozen, goals and check-targets) | die, outline, pins and pin order those of release 1.2 (frozen check against its final layout), LEF byte for byte release 1.2's (run 26, frozen and rebuilt) |
-| edges | bus west and east, atom and ring north, pairs south | as specified; `fr_in[k]` and `fr_out[k]` on the same M6 track; every pin at its place in `flow/pins.txt` (run 22, check-layout) | release 1.2's pins, so as specified (run 26, frozen) |
-| layers | signals M1 to M7, power on M8 and M9 | signal wires on M2 to M7 (M1 only inside the pins' vias), no net above M7; supply pins on M9 (run 22, sign-off routing and check-targets) | signal wires on M2 to M7 only, no net above M7; supply pins on M9 (run 26, sign-off routing) |
+| outline and pins | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze; pins fixed at release | die 230.904 x 144.180 um (1.601:1), frozen at 46.05%; pins, pin order and outline those of release 1.1 (frozen check), LEF byte for byte release 1.1's (run 22, frozen, goals and check-targets) | die, outline, pins and pin order those of release 1.2 (frozen check against its final layout), LEF byte for byte release 1.2's (run 29, frozen and rebuilt) |
+| edges | bus west and east, atom and ring north, pairs south | as specified; `fr_in[k]` and `fr_out[k]` on the same M6 track; every pin at its place in `flow/pins.txt` (run 22, check-layout) | release 1.2's pins, so as specified (run 29, frozen) |
+| layers | signals M1 to M7, power on M8 and M9 | signal wires on M2 to M7 (M1 only inside the pins' vias), no net above M7; supply pins on M9 (run 22, sign-off routing and check-targets) | signal wires on M2 to M7 only, no net above M7; supply pins on M9 (run 29, sign-off routing) |
 | Vt mix | SLVT at most 35% of cells | 3.6% SLVT (2,619 of 72,894 cells), the rest LVT (run 22's layout, counted from its final DEF as check-targets counts) | 2.9% SLVT of 73,039 cells, the rest LVT (run 26, check-targets) |
-| static IR drop | at most 3% per rail (3 mW a bank, 4 mW the count memory; 3.6 and 4.8 mW for the grade); the block's own goal 1% | 0.56% on VDD (3.94 mV) and 0.45% on VSS (3.14 mV), estimate (run 22, sign-off ir and goals) | 0.68% on VDD (4.73 mV) and 0.62% on VSS (4.34 mV), estimate (run 26, sign-off ir and goals) |
-| size | about 50,000 cells, nine SRAM macros | 48,872 logic cells (1.1: 48,061) (run 22, sign-off size) | 50,204 logic cells, 50,299 cells synthesized (run 26, sign-off size) |
-| input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 (run 22, bench workload) | 1,000 (run 26, bench workload) |
-| pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 (run 22, bench workload and goals) | 11,749 (run 26, bench workload and goals) |
-| function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists (run 22, bench and gatesim) | 12 bench runs pass on RTL, synthesized and routed netlists (run 26, bench and gatesim) |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic (run 22, coverage and mutants; `make eco-mutants` at commit 6b156a5) | 100% of lines and branches; 27 of 30 and 20 of 20 (run 26, coverage and mutants) |
-| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.2% of the logic cells, every cell the ECO added) over twelve more seeds; LVS clean (run 22, drc and lvs; run 23) | DRC 0 markers beyond the stock classes on its own draw of 72 windows; LVS clean (run 26, drc and lvs); further draws run 30 [PENDING] |
-| equivalence | routed netlist equal to the RTL | equiv proved against the new synthesized netlist; rtl proved all points of the new RTL but 176 of 53,188 (the count memory's write data), which rest on sign-off's 64 random runs of 20,000 cycles (79 points of `u_count.crc_value` in run 24) (run 22, sign-off equiv and rtl) | equiv proved; rtl proved all points but 80 of 53,243 (`u_count.crc_value`), which rest on sign-off's 64 random runs of 20,000 cycles (run 26, sign-off equiv and rtl) |
+| static IR drop | at most 3% per rail (3 mW a bank, 4 mW the count memory; 3.6 and 4.8 mW for the grade); the block's own goal 1% | 0.56% on VDD (3.94 mV) and 0.45% on VSS (3.14 mV), estimate (run 22, sign-off ir and goals) | 0.68% on VDD (4.73 mV) and 0.62% on VSS (4.34 mV), estimate (run 29, sign-off ir and goals) |
+| size | about 50,000 cells, nine SRAM macros | 48,872 logic cells (1.1: 48,061) (run 22, sign-off size) | 50,204 logic cells, 50,299 cells synthesized (run 29, sign-off size) |
+| input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 (run 22, bench workload) | 1,000 (run 29, bench workload) |
+| pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 (run 22, bench workload and goals) | 11,749 (run 29, bench workload and goals) |
+| function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists (run 22, bench and gatesim) | 12 bench runs pass on RTL, synthesized and routed netlists (run 29, bench and gatesim) |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic (run 22, coverage and mutants; `make eco-mutants` at commit 6b156a5) | 100% of lines and branches; 27 of 30 and 20 of 20 (run 29, coverage and mutants) |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.2% of the logic cells, every cell the ECO added) over twelve more seeds; LVS clean (run 22, drc and lvs; run 23) | DRC 0 markers beyond the stock classes on its own draw of 72 windows; LVS clean (run 29, drc and lvs); further draws run 30 [PENDING] |
+| equivalence | routed netlist equal to the RTL | equiv proved against the new synthesized netlist; rtl proved all points of the new RTL but 176 of 53,188 (the count memory's write data), which rest on sign-off's 64 random runs of 20,000 cycles (79 points of `u_count.crc_value` in run 24) (run 22, sign-off equiv and rtl) | equiv proved; rtl proved all points but 80 of 53,243 (`u_count.crc_value`), which rest on sign-off's 64 random runs of 20,000 cycles (run 29, sign-off equiv and rtl) |
 | ECO | layout kept, only the change patched | 1,687 cells added (1,000 copied, 140 flops, 20 clock leaves, 23 repair buffers, 504 spares), 130 removed, 0 resized, 0 moved, 2,073 nets routed again (run 22, frozen) | not an ECO: a new layout from the same sources |
-| logic power | release 1.2: within 0.5 mW of release 1.1's 21.3 mW, or the reason; the grade: at most 28.9 mW | 21.90 mW, 0.60 mW above; not met by 0.10 mW, with the reason in run 22's record (run 22, power) | 27.16 mW (run 26, power and goals) |
+| logic power | release 1.2: within 0.5 mW of release 1.1's 21.3 mW, or the reason; the grade: at most 28.9 mW | 21.90 mW, 0.60 mW above; not met by 0.10 mW, with the reason in run 22's record (run 22, power) | 27.16 mW (run 29, power and goals) |
 | register clock skew | at SS, at most 60 ps at 1.0 GHz and 50 ps for the grade | 55.5 ps (run 21) | 30.2 ps over 17,126 registers, 19.5 ps at FF (run 26, check-targets) |
-| hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make eco-views`; LEF and both models committed in `views/` and equal to the rebuilt ones (run 22, sign-off rebuilt) | built by `make grade-views`; both models committed in `views/1200/` and the LEF equal to `views/posadas_clb.lef`, all equal to the rebuilt ones (run 26, sign-off rebuilt) |
+| hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make eco-views`; LEF and both models committed in `views/` and equal to the rebuilt ones (run 22, sign-off rebuilt) | built by `make grade-views`; both models committed in `views/1200/` and the LEF equal to `views/posadas_clb.lef`, all equal to the rebuilt ones (run 29, sign-off rebuilt) |
 
 Power on the workload is 78.2 mW at TT (run 22), of which 56.3 mW is the
 memories' share as sign-off computes it from their Liberty views and the
@@ -57,7 +60,7 @@ assumed macro powers, so power and drop are estimates. Logic power is
 21.90 mW, against 21.30 mW in release 1.1: 5.18 mW in the clock network,
 10.45 mW in the flops and 6.28 mW in the other cells. The SRAM views are
 typical only and derated by 10%, so paths through the memories are estimates
-too. The grade draws 94.38 mW at TT at 833 ps (run 26), with 67.22 mW in the
+too. The grade draws 94.38 mW at TT at 833 ps (run 29), with 67.22 mW in the
 memories at 3.6 mW a bank and 4.8 mW for the count memory, and 27.16 mW of
 logic: 7.21 mW in the clock network, 12.38 mW in the flops and 7.57 mW in the
 other cells. Its leakage at TT is 0.088 mW in LVT cells, 0.032 mW in SLVT
@@ -122,8 +125,8 @@ bit for bit, and the hand-off views built by make and compared by sign-off.
 Open or unchecked, with the reason:
 
 - The grade is not signed off until the release sign-off of both parts from
-  a clean checkout, run 31 [PENDING]. Its whole sign-off of run 26 failed
-  only `record`, whose row run 29 [PENDING] adds.
+  a clean checkout, run 31 [PENDING], passes. Its whole sign-off passed on
+  the same layout (run 29).
 - Sign-off's rtl check rests 80 of the grade's 53,243 points
   (`u_count.crc_value`) on its 64 random runs of 20,000 cycles, which found
   no difference. A synthesis that the proof follows more easily left 68
