@@ -47,6 +47,7 @@ set groups {
   {count_update {pin:u_count_ram.u_ram/rdata_out*} {pin:u_count_ram.u_ram/wdata_in*}}
   {pair_fifo {} {u_pair_out.g_fifo*count*}}
   {hash_scale_config {u_ring.*} {u_hash.scale_*}}
+  {hash_scale_record {u_atom_in.*} {u_hash.scale_*}}
   {hash_scale_any {} {u_hash.scale_*}}
   {signature {} {u_count.crc_* u_count.middle_* u_count.upper_term* u_count.high_* u_count.*signature*}}
   {atom_ready {} {port:atom_ready}}

@@ -1,14 +1,15 @@
 include = "signoff/posadas_clb_1200.limits.toml"
 design = "build/grade_1200/design.json"
 
-# Layout stage under judgment; closure runs judge an earlier stage with -D stage=route.
+# Layout under judgment; closure runs judge an earlier stage with -D stage=route, or a trial build folder.
 [vars]
 stage = "final"
+build = "build/posadas_clb_1200"
 
 [files]
-synth = "build/posadas_clb_1200/synth/posadas_clb.v"
-def = "build/posadas_clb_1200/pnr/$stage.def"
-gds = "build/posadas_clb_1200/pnr/final.gds"
+synth = "$build/synth/posadas_clb.v"
+def = "$build/pnr/$stage.def"
+gds = "$build/pnr/final.gds"
 
 # Same place on the die as release 1.2: outline and pins held to its final layout
 [frozen]
