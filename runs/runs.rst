@@ -303,6 +303,17 @@ the standard-cell area without macros.
      - 11,514
      - 29_grade_whole_signoff.rst, 29_signoff_excerpt.txt
 
+   * - 30 1.2 GHz grade, DRC over twelve more draws
+     - 423d970
+     - DRC draws
+     -
+     -
+     -
+     -
+     - 0 beyond the stock classes
+     -
+     - 30_grade_drc_seeds.rst, 30_drc_windows.txt
+
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.
