@@ -86,8 +86,8 @@ These stay open at release 1.3:
   on its random runs, which found no difference.
 * The memory figures, power and drop included, are estimates, because the
   memories' views are typical only and their powers are assumed.
-* The grade's DRC windows beyond sign-off's own draw are not drawn yet, and
-  run 30 [PENDING] gives them.
+* 106 of the 360 DRC windows of the grade's layout were never drawn (run
+  30). 62 hold no logic cell, and the other 44 hold 2.6% of the logic cells.
 
 Sign-off of release 1.3
 -----------------------
@@ -103,7 +103,8 @@ Run  What                                                   Result
 27   a synthesis for a complete rtl proof                   68 points still on random runs, 23.5 ps of
                                                             setup lost; not taken
 29   whole sign-off of the same layout, figures recorded    SIGNOFF PASS, 30 checks, the same figures
-30   DRC draws on the grade's layout                        [PENDING]
+30   DRC draws on the grade's layout                        0 markers beyond the stock classes on 254
+                                                            of 360 windows, 97.4% of the logic cells
 31   release sign-off of both parts from a clean checkout   [PENDING]
 ===  =====================================================  ==========================================
 

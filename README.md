@@ -47,7 +47,7 @@ check-model) from run 26 on the same layout.
 | pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 (run 22, bench workload and goals) | 11,749 (run 29, bench workload and goals) |
 | function | bit-exact against the reference model | 12 bench runs pass on RTL, synthesized and routed netlists (run 22, bench and gatesim) | 12 bench runs pass on RTL, synthesized and routed netlists (run 29, bench and gatesim) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the new logic (run 22, coverage and mutants; `make eco-mutants` at commit 6b156a5) | 100% of lines and branches; 27 of 30 and 20 of 20 (run 29, coverage and mutants) |
-| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.2% of the logic cells, every cell the ECO added) over twelve more seeds; LVS clean (run 22, drc and lvs; run 23) | DRC 0 markers beyond the stock classes on its own draw of 72 windows; LVS clean (run 29, drc and lvs); further draws run 30 [PENDING] |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on its own draw of 72 windows, and on 258 of 360 windows (98.2% of the logic cells, every cell the ECO added) over twelve more seeds; LVS clean (run 22, drc and lvs; run 23) | DRC 0 markers beyond the stock classes on its own draw of 72 windows and on 254 of 360 windows (97.4% of the logic cells) over twelve more seeds; LVS clean (run 29, drc and lvs; run 30) |
 | equivalence | routed netlist equal to the RTL | equiv proved against the new synthesized netlist; rtl proved all points of the new RTL but 176 of 53,188 (the count memory's write data), which rest on sign-off's 64 random runs of 20,000 cycles (79 points of `u_count.crc_value` in run 24) (run 22, sign-off equiv and rtl) | equiv proved; rtl proved all points but 80 of 53,243 (`u_count.crc_value`), which rest on sign-off's 64 random runs of 20,000 cycles (run 29, sign-off equiv and rtl) |
 | ECO | layout kept, only the change patched | 1,687 cells added (1,000 copied, 140 flops, 20 clock leaves, 23 repair buffers, 504 spares), 130 removed, 0 resized, 0 moved, 2,073 nets routed again (run 22, frozen) | not an ECO: a new layout from the same sources |
 | logic power | release 1.2: within 0.5 mW of release 1.1's 21.3 mW, or the reason; the grade: at most 28.9 mW | 21.90 mW, 0.60 mW above; not met by 0.10 mW, with the reason in run 22's record (run 22, power) | 27.16 mW (run 29, power and goals) |
@@ -131,8 +131,10 @@ Open or unchecked, with the reason:
   (`u_count.crc_value`) on its 64 random runs of 20,000 cycles, which found
   no difference. A synthesis that the proof follows more easily left 68
   points and cost 23.5 ps of setup in the flow, so it was not taken (run 27).
-- Only sign-off's own draw of 72 DRC windows has run on the grade's layout.
-  Run 30 [PENDING] gives the further draws.
+- 106 of the die's 360 DRC windows were never drawn on the grade's layout by
+  run 29's draw or the twelve seeds of run 30. 62 of them hold no logic
+  cell, and the other 44 hold 2.6% of the logic cells and 69 of the 504
+  spare cells.
 - Logic power is 21.90 mW, 0.60 mW above release 1.1, against the 0.5 mW that
   the ECO was to keep to. By the power report, the new CRC and adder cells
   draw 0.24 mW, the 140 new flops 0.21 mW (101 of them are clocked every
