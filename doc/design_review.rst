@@ -594,7 +594,8 @@ section's name.
        after the edits and again in the release sign-off from a clean
        checkout.
      - run 26, whose rebuilds matched both final DEFs (sha256 9424c839...
-       and 9a40dbc0...), and run 31 [PENDING]
+       and 9a40dbc0...), and run 31, which rebuilt both from a clean checkout
+       byte for byte
    * - V7
      - low
      - Sign-off compared the grade's LEF with a committed copy of its own,

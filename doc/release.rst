@@ -41,8 +41,14 @@ the 1.0 GHz part, and its ECO layout still rebuilds byte for byte.
 * A synthesis setting that the rtl proof follows more easily left 68
   points to the random runs instead of 80 and cost 23.5 ps of setup in the
   flow, so it was not taken (run 27).
-* Sign-off of the final layout (run 26) passed 30 checks and failed only
-  ``record``, because the grade had no row yet. Setup is +55.2 ps at SS,
+* The release sign-off of both parts from a clean checkout of commit
+  423d970 (run 31, ``make signoff SIGNOFF_FLAGS="--release -j 6"``) rebuilt
+  release 1.1's layout, release 1.2's ECO and the grade byte for byte and
+  gave SIGNOFF PASS with 31 checks under the release bars for each part,
+  and every project check of both passed, in 147 minutes 46 seconds.
+* Sign-off of the grade's final layout passed 30 checks and recorded its
+  figures (run 29), after run 26 had failed only ``record``, because the
+  grade had no row yet. Setup is +55.2 ps at SS,
   worst from ``u_match[11].u_unit.round_2[11]`` to ``square_3[35]``, and
   hold +9.0 ps at FF on a scan link. The block has 50,204 logic cells
   (50,299 cells synthesized) and 11,514 um² of cells on the same 33,292 um²
@@ -105,7 +111,8 @@ Run  What                                                   Result
 29   whole sign-off of the same layout, figures recorded    SIGNOFF PASS, 30 checks, the same figures
 30   DRC draws on the grade's layout                        0 markers beyond the stock classes on 254
                                                             of 360 windows, 97.4% of the logic cells
-31   release sign-off of both parts from a clean checkout   [PENDING]
+31   release sign-off of both parts from a clean checkout   SIGNOFF PASS for each part under the
+                                                            release bars, project checks pass
 ===  =====================================================  ==========================================
 
 Release 1.2

@@ -314,6 +314,17 @@ the standard-cell area without macros.
      -
      - 30_grade_drc_seeds.rst, 30_drc_windows.txt
 
+   * - 31 release sign-off of both parts, make signoff from a clean checkout
+     - 423d970
+     - GDS, SIGNOFF PASS under the release bars for both parts, project checks pass
+     - +106.9; +55.2 (grade)
+     - 0
+     - +9.4; +9.0 (grade)
+     - 0
+     - 0
+     - 11,407; 11,514 (grade)
+     - 31_release_signoff.rst, 31_signoff_excerpt.txt
+
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.

@@ -17,7 +17,7 @@ The picture is release 1.2's layout, and the grade's is `runs/layout_1200.png`.
 
 **Release 1.2** adds the pass signature: each pass sums the CRC-32 of the records it keeps, a frame whose two passes differ in signature is flagged bad, STATUS[4] gives that cause, and ID reads revision 0x02. It went onto release 1.1's routed layout as a functional ECO (`make functional-eco`, run 21): the start is release 1.1's final layout rebuilt from the frozen sources and held to its released DEF, the new and changed registers' cones are copied in with every start cell locked, and 504 spare cells are placed for later metal-only changes. The whole sign-off of the ECO layout (run 22) gave 29 passing checks with no margin given away; the release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit c042100 with an empty build folder (run 24), rebuilt both layouts and the views, gave SIGNOFF PASS with 31 checks under the release bars and the same figures, and passed the project's own checks. [signoff/pending](signoff/pending) is empty. Release 1.0 stays reproducible from commit ef0c43b and release 1.1 from commit 3a42327.
 
-**Release 1.3** adds the 1.2 GHz grade, a new layout from release 1.2's sources (`make FROM=grade`) with its own constraints, layout settings (`flow/grade_1200.tcl`) and sign-off configuration (`signoff/posadas_clb_1200.toml`), and with release 1.2's function, ID, pins and LEF. Every group met 833 ps without an RTL change, useful skew or timing exception (runs 25 and 26). The whole sign-off of its final layout gave SIGNOFF PASS with 30 checks and recorded its figures (run 29, commit 423d970). The release sign-off of both parts from a clean checkout is run 31 [PENDING], and the grade is not signed off until it passes. The release note is [doc/release.rst](doc/release.rst), and chip integration, the grade's differences included, is described in [doc/integration.rst](doc/integration.rst).
+**Release 1.3** adds the 1.2 GHz grade, a new layout from release 1.2's sources (`make FROM=grade`) with its own constraints, layout settings (`flow/grade_1200.tcl`) and sign-off configuration (`signoff/posadas_clb_1200.toml`), and with release 1.2's function, ID, pins and LEF. Every group met 833 ps without an RTL change, useful skew or timing exception (runs 25 and 26). The whole sign-off of its final layout gave SIGNOFF PASS with 30 checks and recorded its figures (run 29, commit 423d970), and the release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit 423d970 with an empty build folder (run 31), rebuilt release 1.1's layout, release 1.2's ECO and the grade byte for byte, gave SIGNOFF PASS with 31 checks under the release bars for each part, and passed every project check of both. The release note is [doc/release.rst](doc/release.rst), and chip integration, the grade's differences included, is described in [doc/integration.rst](doc/integration.rst).
 
 ## Targets and measured results
 
@@ -124,9 +124,6 @@ bit for bit, and the hand-off views built by make and compared by sign-off.
 
 Open or unchecked, with the reason:
 
-- The grade is not signed off until the release sign-off of both parts from
-  a clean checkout, run 31 [PENDING], passes. Its whole sign-off passed on
-  the same layout (run 29).
 - Sign-off's rtl check rests 80 of the grade's 53,243 points
   (`u_count.crc_value`) on its 64 random runs of 20,000 cycles, which found
   no difference. A synthesis that the proof follows more easily left 68
@@ -252,8 +249,9 @@ to GDS and its views (`make grade-views`), runs the whole sign-off of
 (`check-layout`, `check-targets`, `scan-shift`, `scan-en-delay`, `reset-x`,
 `check-model`). The ECO comes first, because the grade's frozen check reads
 its final layout. `SIGNOFF_FLAGS=--release` applies the release bars. On a
-clean checkout `signoff-eco` took [PENDING] and `signoff-grade` [PENDING]
-(run 31). Release 1.2's release sign-off alone took 71 minutes 33 seconds,
+clean checkout of commit 423d970 `signoff-eco` took 77 minutes 12 seconds
+and `signoff-grade` 70 minutes 33 seconds, 147 minutes 46 seconds in all,
+with six cores for sign-off beside five DRC draws (run 31). Release 1.2's release sign-off alone took 71 minutes 33 seconds,
 with six cores for sign-off on a machine loaded by four DRC draws (run 24).
 Each stage keeps its database under `build/` and is redone only when the
 content of its inputs changes. The thread count is part of each stage's
