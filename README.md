@@ -216,14 +216,12 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs eight steps. On a clean clone of commit 94740d4 with an empty HOME it
-took 24 minutes 56 seconds (8 passed, 0 failed), beside a whole sign-off and
-four DRC draws that kept the machine's 15 cores over-subscribed. Before the
-grade's two steps came in, it took 18 minutes 30 seconds on a clone of commit
-e5addf7 beside a release sign-off and four DRC draws. The grade's early
-sign-off took about six minutes of the 25. Nothing was moved out of CI to
-make room for it, since the grade's constraints and placed design are checked
-only there before the whole sign-off.
+It runs eight steps. On a clean clone of commit 136f874 with an empty HOME
+and nothing else running it took 15 minutes 25 seconds (8 passed, 0
+failed). On a clone of commit 94740d4, beside a whole sign-off and four DRC
+draws that kept the machine's 15 cores over-subscribed, it took 24 minutes
+56 seconds, of which the grade's early sign-off took about six. Nothing was
+moved out of CI to make room for the grade's two steps.
 
 It runs, on the release 1.2 sources (`FROM=eco`, the frozen sources with the
 patches in `eco/` applied to a copy under `build/eco/src`): the bench,
