@@ -10,6 +10,10 @@ TOP := posadas_clb
 FROM ?= base
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# FROM=metal reads release 1.4's sources: release 1.2's, with the patches in eco/metal/ on a copy of their own.
+# Its synthesis is the reference of the metal ECO's equivalence check, and its bench, coverage and mutants are CI's.
+METAL_SRC := build/metal/src
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 BASE_RTL := $(call design_list,d["files"])
 BASE_BENCH := $(call design_list,d["bench"]["files"])
@@ -24,6 +28,11 @@ ifeq ($(FROM),eco)
 BUILD := build/$(TOP)_eco
 RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+PIN_LIST ?= flow/pins.txt
+else ifeq ($(FROM),metal)
+BUILD := build/$(TOP)_metal
+RTL := $(addprefix $(METAL_SRC)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 PIN_LIST ?= flow/pins.txt
 else ifeq ($(FROM),grade)
 BUILD := build/$(TOP)_$(GRADE)
@@ -63,7 +72,7 @@ LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SH
 	$(if $(PIN_LIST),PIN_LIST=$(PIN_LIST)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 .DELETE_ON_ERROR:
-.PHONY: eco-src synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
+.PHONY: eco-src metal-src synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
 	check-layout check-targets scan-en-delay check-model check-model-bad signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -152,6 +161,28 @@ $(RTL): $(ECO_SRC)/design.json ;
 $(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(ECO_SRC)/design.json
 endif
 
+# Release 1.4 sources, made the same way from release 1.2's copy
+metal_src_inputs = $(ECO_SRC)/design.json $(addprefix $(ECO_SRC)/,$(BASE_RTL) $(BASE_BENCH)) $(METAL_PATCHES)
+metal_src_command = patch
+build/metal/metal_src.sha: $(ECO_SRC)/design.json
+
+$(METAL_SRC)/design.json: build/metal/metal_src.sha
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cd $(ECO_SRC) && cp --parents design.json $(BASE_RTL) $(BASE_BENCH) tests/reset_x/files.f $(CURDIR)/$(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+		d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+		$(METAL_SRC)/design.json $(METAL_SRC) build/metal/design.json
+	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/tests/reset_x/files.f > build/metal/reset_x.f
+
+metal-src: $(METAL_SRC)/design.json
+ifeq ($(FROM),metal)
+$(RTL): $(METAL_SRC)/design.json ;
+$(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(METAL_SRC)/design.json
+endif
+
 # The grade's design description is the patched sources' with the core clock at its period.
 GRADE_DESIGN := build/grade_$(GRADE)/design.json
 $(GRADE_DESIGN): $(ECO_SRC)/design.json
@@ -161,6 +192,14 @@ $(GRADE_DESIGN): $(ECO_SRC)/design.json
 		d["flow"]["sdc"] = [sys.argv[3]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
 		build/eco/design.json $(GRADE_PERIOD_NS) constraints/$(TOP)_$(GRADE)_func.sdc $@
 
+# The metal ECO of the grade is judged against release 1.4's sources at the grade's period.
+METAL_GRADE_DESIGN := build/metal/design_$(GRADE).json
+$(METAL_GRADE_DESIGN): $(METAL_SRC)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		[c.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])) for c in d["clocks"] if c["port"] == "clk"]; \
+		d["flow"]["sdc"] = [sys.argv[3]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+		build/metal/design.json $(GRADE_PERIOD_NS) constraints/$(TOP)_$(GRADE)_func.sdc $@
+
 include tools/flow.mk
 
 # CI flow: synthesis through global placement, with the placed design checked in both modes
@@ -169,7 +208,8 @@ ci-flow: $(PNR)/3_gpl.func.run.json $(PNR)/3_gpl.shift.run.json
 equiv: $(EQ)/pass
 
 # The ECO's configuration reads the patched sources.
-SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)$(if $(filter grade,$(FROM)),$(GRADE_DESIGN))
+SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)$(if $(filter grade,$(FROM)),$(GRADE_DESIGN))$(if \
+	$(filter metal,$(FROM)),$(METAL_SRC)/design.json)
 
 bench: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -383,3 +423,80 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
+
+# Metal-only ECO of release 1.4
+# Each part's start is its released final layout, rebuilt and held to the released DEF before anything is
+# wired. The map in eco/metal names the spare cells and the start pins they connect; the ECO routes only the
+# changed nets, and the final stage extracts, times and streams the result with the start's fill.
+.PHONY: metal-eco metal-eco-grade metal-layout metal-layout-grade metal-views metal-views-grade
+METAL := build/metal
+METAL_GRADE := build/metal_$(GRADE)
+METAL_START_SHA256 := 9a40dbc07d25f148146c177e02d39951796b9c10be73d17c0fb328617650fd10
+METAL_GRADE_START_SHA256 := a76af88631c02196ea19144b4faee8ff8226fffbc37e5f057d53a9308ed70a74
+
+# metal_part: folder, start folder, map, functional constraints, shift constraints, part
+define metal_part
+$(1)/pnr/metal_start_$(6).sha: $(2)/final.odb
+metal_start_$(6)_inputs = $(2)/final.odb
+metal_start_$(6)_command = copy
+$(1)/pnr/start.odb: $(1)/pnr/metal_start_$(6).sha
+	@mkdir -p $(1)/pnr
+	cp $(2)/final.odb $$@
+
+$(1)/pnr/metal_route_$(6).sha: $(1)/pnr/start.odb
+metal_route_$(6)_inputs = $(1)/pnr/start.odb $(3) $(2)/scan_chains.txt flow/metal_eco.tcl flow/settings.tcl flow/common.tcl $(4) $(5)
+metal_route_$(6)_command = metal $(THREADS)
+$(1)/pnr/route.odb $(1)/pnr/route.def $(1)/pnr/scan_chains.txt &: $(1)/pnr/metal_route_$(6).sha
+	RESULTS=$(1)/pnr METAL_MAP=$(3) METAL_CHAINS=$(2)/scan_chains.txt SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > $(1)/pnr/route.log 2>&1 \
+		|| { tail -40 $(1)/pnr/route.log; exit 1; }
+
+$(1)/pnr/metal_final_$(6).sha: $(1)/pnr/route.odb
+metal_final_$(6)_inputs = $(1)/pnr/route.odb flow/metal_final.tcl flow/merge_gds.py flow/settings.tcl flow/common.tcl $(4) $(5)
+metal_final_$(6)_command = final $(THREADS)
+$(1)/pnr/final.odb $(1)/pnr/final.def $(1)/pnr/final.v $(1)/pnr/final.spef $(1)/pnr/final.gds &: $(1)/pnr/metal_final_$(6).sha
+	RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/metal_final.tcl > $(1)/pnr/final.log 2>&1 \
+		|| { tail -40 $(1)/pnr/final.log; exit 1; }
+
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
+	@mkdir -p $(1)/views
+	CORNER=$$* RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_$$*.log 2>&1 \
+		|| { tail -40 $(1)/views/views_$$*.log; exit 1; }
+
+$(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/$(TOP)_func.sdc $(1)/views/$(TOP)_shift.sdc &: \
+		$(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
+	@mkdir -p $(1)/views
+	CORNER= RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_abstract.log 2>&1 \
+		|| { tail -40 $(1)/views/views_abstract.log; exit 1; }
+endef
+$(eval $(call metal_part,$(METAL),$(ECO_PNR),eco/metal/layout_1000.map,$(SDC_FUNC),$(SDC_SHIFT),1000))
+GRADE_SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
+GRADE_SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
+$(eval $(call metal_part,$(METAL_GRADE),build/$(TOP)_$(GRADE)/pnr,eco/metal/layout_$(GRADE).map,$(GRADE_SDC_FUNC),$(GRADE_SDC_SHIFT),$(GRADE)))
+
+METAL_VIEW_FILES = $(addprefix $(1)/views/$(TOP),_SS.lib _FF.lib .lef .v _func.sdc _shift.sdc)
+metal-layout: $(METAL)/pnr/final.def
+metal-layout-grade: $(METAL_GRADE)/pnr/final.def
+metal-views: $(call METAL_VIEW_FILES,$(METAL))
+metal-views-grade: $(call METAL_VIEW_FILES,$(METAL_GRADE))
+
+# The starts are rebuilt by their own rules and must equal the released DEFs.
+metal-eco:
+	$(MAKE) --no-print-directory functional-eco
+	@echo "$(METAL_START_SHA256)  $(ECO_PNR)/final.def" | sha256sum --check --status \
+		|| { echo "metal: $(ECO_PNR)/final.def is not release 1.2's"; exit 1; }
+	@echo "metal: start is release 1.2's final layout, sha256 $$(sha256sum $(ECO_PNR)/final.def | cut -c1-64)"
+	$(MAKE) --no-print-directory FROM=metal synth
+	$(MAKE) --no-print-directory metal-layout
+
+metal-eco-grade:
+	$(MAKE) --no-print-directory functional-eco
+	$(MAKE) --no-print-directory FROM=grade final $(GRADE_DESIGN)
+	@echo "$(METAL_GRADE_START_SHA256)  build/$(TOP)_$(GRADE)/pnr/final.def" | sha256sum --check --status \
+		|| { echo "metal: build/$(TOP)_$(GRADE)/pnr/final.def is not release 1.3's"; exit 1; }
+	@echo "metal: start is release 1.3's final layout, sha256 $$(sha256sum build/$(TOP)_$(GRADE)/pnr/final.def | cut -c1-64)"
+	$(MAKE) --no-print-directory FROM=metal synth
+	$(MAKE) --no-print-directory metal-layout-grade

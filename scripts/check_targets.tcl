@@ -192,7 +192,34 @@ result [expr {$same_die && $frozen && $cell_area > 0 && $utilization >= $low && 
 # Only the reset synchronizers keep plain flops, since their asynchronous
 # clear has no scan twin in the kit. Spare flops are plain too, but only while
 # their clock is still tied off: one that a later change wires up must be a
-# scan flop in a chain.
+# scan flop in a chain, or sit behind a scan mux (an AO22 selecting on scan_en
+# and on its inverse) when the spare is a plain flop.
+proc scan_enable_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] eq "SE"} { return 1 }
+  }
+  return 0
+}
+proc scan_muxed {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set mux [$iterm getInst]
+    if {![string match AO22* [[$mux getMaster] getName]]} { return 0 }
+    set select [[$mux findITerm A1] getNet]
+    set inverse [[$mux findITerm B1] getNet]
+    if {$select eq "NULL" || $inverse eq "NULL"} { return 0 }
+    foreach driver [$inverse getITerms] {
+      if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]
+          && [scan_enable_net $select] && [scan_enable_net [[[$driver getInst] findITerm A] getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc tied_off {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} { return 0 }
@@ -204,6 +231,7 @@ proc tied_off {inst} {
 set scan_flops 0
 set kept_flops 0
 set spare_flops 0
+set muxed_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -214,14 +242,16 @@ foreach inst [$block getInsts] {
       incr kept_flops
     } elseif {[string match spare_* [$inst getName]] && [tied_off $inst]} {
       incr spare_flops
+    } elseif {[string match spare_* [$inst getName]] && [scan_muxed $inst]} {
+      incr muxed_flops
     } else {
       lappend plain "[$inst getName] ($master)"
     }
   }
 }
 result [expr {$scan_flops > 0 && [llength $plain] == 0}] scan_flops \
-  [format "%d scan flops, %d plain flops in reset synchronizers, %d tied-off spares, %d elsewhere%s" \
-    $scan_flops $kept_flops $spare_flops \
+  [format "%d scan flops, %d plain flops in reset synchronizers, %d tied-off spares, %d spares behind a scan mux, %d elsewhere%s" \
+    $scan_flops $kept_flops $spare_flops $muxed_flops \
     [llength $plain] [expr {[llength $plain] ? ": [join [lrange $plain 0 2] {, }]" : ""}]]
 
 # Clock gates

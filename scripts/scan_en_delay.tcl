@@ -49,6 +49,17 @@ set expected [expr {[llength $flops] + [llength $gates]}]
 set enables [get_pins -quiet -of_objects [concat $flops $gates] -filter "lib_pin_name == SE"]
 if {![llength $enables]} { fail "no SE pin of a scan flop or clock gate found" }
 
+# A plain spare flop wired into a chain takes its scan input through an AO22
+# whose selects (A1 on scan_en, B1 on its inverse) are its scan enables.
+foreach flop [get_cells -quiet -filter "ref_name =~ DFFHQN*"] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins [get_name $flop]/D]] -filter "direction == output"] {
+    set mux [get_cells -of_objects $driver]
+    if {![string match AO22* [get_property $mux ref_name]]} { continue }
+    lappend enables {*}[get_pins [get_name $mux]/A1] {*}[get_pins [get_name $mux]/B1]
+    incr expected 2
+  }
+}
+
 # Walk the tree from the port through every one-input cell (buffers,
 # inverters and hold buffers)
 set loads {}
@@ -96,6 +107,7 @@ foreach pin $enables {
     set latest $arrival
     set latest_pin $name
   }
+  if {[get_property $pin lib_pin_name] ne "SE"} { continue }
   set instance [get_name [get_cells -of_objects $pin]]
   foreach edge [get_timing_edges -from [get_pins $instance/CLK] -to $pin] {
     if {![regexp { setup} [get_full_name $edge]]} { continue }
