@@ -337,13 +337,13 @@ eco-check-model:
 	$(MAKE) --no-print-directory check-model MODEL_VIEWS=$(ECO_VIEWS) MODEL_CHECK=$(ECO)/model_check
 
 # Whole sign-off of each part, then the project's own checks of what it does not measure
-# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open. The 1.0 GHz part
-# (release 1.2's ECO) comes first, since the grade's frozen check reads its final layout.
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open. make signoff signs off
+# the two parts of release 1.4; signoff-releases signs off their starts, releases 1.2 and 1.3.
 .PHONY: signoff-eco signoff-grade grade-views grade-release-views grade-picture
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \
-	for part in eco grade; do \
+	for part in metal metal-grade; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory signoff-$$part || failed=$$((failed + 1)); \
 		echo "signoff-$$part took $$(( $$(date +%s) - start )) s"; \
@@ -500,3 +500,78 @@ metal-eco-grade:
 	@echo "metal: start is release 1.3's final layout, sha256 $$(sha256sum build/$(TOP)_$(GRADE)/pnr/final.def | cut -c1-64)"
 	$(MAKE) --no-print-directory FROM=metal synth
 	$(MAKE) --no-print-directory metal-layout-grade
+
+# Project checks of the metal ECO's layouts
+METAL_NETLIST := build/$(TOP)_metal/synth/$(TOP).v
+.PHONY: metal-check-targets metal-scan-shift metal-scan-en-delay metal-check-model metal-check-model-bad \
+	metal-check-targets-grade metal-scan-shift-grade metal-scan-en-delay-grade metal-check-model-grade \
+	metal-release-views metal-release-views-grade metal-reset-x signoff-metal signoff-metal-grade \
+	signoff-releases
+
+# metal_checks: folder, functional constraints, shift constraints, floorplan, part suffix
+define metal_checks
+metal-check-targets$(5):
+	RESULTS=$(1)/pnr NETLIST=$(METAL_NETLIST) SDC_FUNC=$(2) SDC_SHIFT=$(3) THREADS=$(THREADS) DEF=$(1)/pnr/final.def \
+		SPEF=$(1)/pnr/final.spef FLOORPLAN_DEF=$(4) openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+metal-scan-en-delay$(5):
+	DEF=$(1)/pnr/final.def SPEF=$(1)/pnr/final.spef SDC_FUNC=$(2) openroad -no_init -no_splash -exit scripts/scan_en_delay.tcl
+
+metal-scan-shift$(5):
+	$(MAKE) --no-print-directory scan-shift SCAN_DIR=$(1)/scan_shift SCAN_NETLIST=$(1)/pnr/final.v \
+		SCAN_CHAINS=$(1)/pnr/scan_chains.txt
+
+metal-check-model$(5):
+	$(MAKE) --no-print-directory check-model MODEL_VIEWS=$(1)/views MODEL_CHECK=$(1)/model_check SDC_FUNC=$(2)
+endef
+$(eval $(call metal_checks,$(METAL),$(SDC_FUNC),$(SDC_SHIFT),$(BASE_PNR)/floorplan.def,))
+$(eval $(call metal_checks,$(METAL_GRADE),$(GRADE_SDC_FUNC),$(GRADE_SDC_SHIFT),build/$(TOP)_$(GRADE)/pnr/floorplan.def,-grade))
+
+metal-check-model-bad:
+	$(MAKE) --no-print-directory check-model-bad RELEASE_VIEWS=views/metal MODEL_CHECK=$(METAL)/model_check
+
+metal-reset-x:
+	$(MAKE) --no-print-directory FROM=metal reset-x
+
+# The models of both parts are committed; the abstract stays release 1.2's.
+metal-release-views: metal-views
+	@mkdir -p views/metal
+	cp $(addprefix $(METAL)/views/$(TOP)_,SS.lib FF.lib) views/metal/
+
+metal-release-views-grade: metal-views-grade
+	@mkdir -p views/metal/$(GRADE)
+	cp $(addprefix $(METAL_GRADE)/views/$(TOP)_,SS.lib FF.lib) views/metal/$(GRADE)/
+
+# Whole sign-off of both release 1.4 parts, each with the project's own checks
+METAL_SCRIPTS := metal-check-targets metal-scan-shift metal-scan-en-delay metal-reset-x metal-check-model \
+	metal-check-model-bad crc-distance
+METAL_GRADE_SCRIPTS := metal-check-targets-grade metal-scan-shift-grade metal-scan-en-delay-grade metal-check-model-grade
+signoff-metal: metal-eco
+	$(MAKE) --no-print-directory metal-views
+	@failed=0; \
+	signoff run signoff/$(TOP)_metal.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for step in $(METAL_SCRIPTS); do \
+		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; \
+		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed = 0 ]
+
+signoff-metal-grade: metal-eco-grade
+	$(MAKE) --no-print-directory metal-views-grade $(METAL_GRADE_DESIGN)
+	@failed=0; \
+	signoff run signoff/$(TOP)_metal_$(GRADE).toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for step in $(METAL_GRADE_SCRIPTS); do \
+		if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; \
+		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed = 0 ]
+
+# Releases 1.2 and 1.3, the starts of release 1.4, with their own sign-offs
+signoff-releases:
+	@failed=0; \
+	for part in eco grade; do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory signoff-$$part || failed=$$((failed + 1)); \
+		echo "signoff-$$part took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ $$failed = 0 ]

@@ -1473,6 +1473,168 @@ release 1.2's ``views/posadas_clb.lef``, since outline, pins and grid are
 the same, and lists any difference with its cause. ``views/1200`` holds only
 the grade's two timing models, which sign-off compares with each build.
 
+Metal-only ECO (release 1.4)
+============================
+
+The node's power controller stops ``clk`` of a binner that has no frame in
+flight, and it reads that from the ring as STATUS[5], idle. The ID revision
+becomes 0x03, so ID reads 0xC1B0030C. Both released parts take the change on
+their taped-out base layers: release 1.2 (1.0 GHz) and release 1.3 (the
+1.2 GHz grade). Each ECO wires spare cells already placed in its layout, with
+no cell added, removed, moved or resized and the fill left in place.
+
+Idle
+----
+
+Idle means that stopping ``clk`` at the snapshot's edge loses no work. No
+record is accepted whose frame's ``pair_last`` beat is still outstanding,
+nothing waits to scatter, stream or leave on the pair link, no set is pending,
+and the count memory is not clearing. ``drained`` is not this signal, because
+it is low whenever a count pass is open, and a configured block between frames
+waits in an open count pass for the next frame's first record. The RTL forms
+it from registers that the start netlists hold under their own names:
+
+* the count unit's ``phase`` is IDLE, or it is PASS of a count pass
+  (``expect_scatter`` low) while the input holds the pass open with no record
+  taken since it opened (``pass_active`` high, ``pass_started`` low),
+* the stream engine's ``frame_active`` is low. It rises when the stream
+  starts and falls the cycle after the frame's ``pair_last`` beat is taken, so
+  it covers the match units, the pair FIFOs and the output register,
+* ``apply_pending`` is low.
+
+A record in the input skid or the hasher keeps ``pass_started`` high, or, for
+a frame of one record, clears ``pass_active``, so it reads busy until the
+count unit has taken it and left PASS. Every phase after the count pass
+(drain, scan, scatter pass, fill, start wait and settle) reads busy, and so
+does the clear after a core reset. The scatter unit and its queue are empty
+whenever the count unit is back in IDLE, since the start wait waits for them.
+The interface specification gives the case table, and the testbench reads
+STATUS[5] in every case.
+
+The snapshot takes the bit beside its other fields on ``snapshot_clk``, with
+no reset, and the status copy takes it on ``status_copy_clk`` and clears it in
+the ring reset. The read mux returns it as STATUS[5], and bit 8 of ID reads 1
+for the new revision.
+
+Sources
+-------
+
+Release 1.2's patch (``eco/signature.patch``) stays as it is, and the builds
+of release 1.2's ECO (``FROM=eco``) and of the grade (``FROM=grade``) read only
+its source copy, so both starts rebuild byte for byte. The new patch,
+``eco/metal/status_idle.patch``, is applied to a copy of those sources of its
+own (``FROM=metal``, ``build/metal/src``). That copy feeds the testbench,
+coverage and mutants in CI, and the synthesis that equiv compares each ECO
+with.
+
+Starts
+------
+
+Each ECO starts from its part's final layout, rebuilt by make and held to the
+released DEF by sha256 before anything is wired: 9a40dbc0... for release 1.2
+(``make metal-eco``) and a76af886... for the grade (``make metal-eco-grade``).
+A mismatch stops the make.
+
+Nets of the start netlists
+--------------------------
+
+Synthesis kept no net for ``frame_idle`` or for the read mux's STATUS select,
+so the new logic is built from register outputs and decode nets. Every
+register is a scan flop with only ``QN``, so the map reads each register
+inverted. The decode nets were found by simulating the ring's read cones with
+random flits (``read`` is a flit that executes here as a read, outside the
+ring reset):
+
+=====================================  ===============================  ===============================
+Function                               1.0 GHz part (release 1.2)       Grade (release 1.3)
+=====================================  ===============================  ===============================
+not ``read``                           ``u_ring._3034_/Y``              ``u_ring._3067_/Y``
+address is not STATUS (0x04)           ``u_ring._3020_/Y``              ``u_ring._3071_/Y``
+not (``read`` and address ID, 0x00)    ``u_ring._3047_/Y``              ``u_ring._3144_/Y``
+ring reset asserted                    ``u_rst_ring.rst_n_sync/QN``     ``u_rst_ring.rst_n_sync/QN``
+read data bits 5 and 8                 ``ring_out[5]/D``, ``[8]/D``     the same
+=====================================  ===============================  ===============================
+
+Spare mapping
+-------------
+
+Each cluster holds one NAND2, NOR2, INV, XOR2, AO22, BUF2, BUF4 and flop, so
+the logic is spread over clusters near its loads. With ``n`` marking a
+register's ``QN``:
+
+=========  =====================================================  =============  =============
+Gate       Function                                               1.0 GHz        Grade
+=========  =====================================================  =============  =============
+XOR2       ``phase[0] ^ phase[1]``                                c50            c44
+NAND2      ``expect_scatter | pass_started``                      c50            c44
+NOR2       count pass waiting, with ``pass_active``               c50            c44
+AO22       IDLE, or PASS and waiting                              c50            c44
+NAND2      ``phase[3] | phase[2]``                                c51            c49
+AO22       and ``frame_active`` low (B inputs on the tie net)     c51            c49
+INV, NOR2  and ``phase[3:2]`` zero                                c51            c49
+NAND2, INV and ``apply_pending`` low: idle                        c53            c50
+flop       snapshot of idle, on a leaf of ``u_snapshot_gate``     c53            c50
+NOR2       ring reset low and snapshot: status copy's D           c52            c51
+flop       status copy, on a leaf of ``u_status_copy_gate``       c52            c51
+NOR2, INV  ``read`` and STATUS, and the copy                      c38            c52
+AO22       ``ring_out[5]`` D or the STATUS[5] term                c38            c52
+INV, AO22  ``ring_out[8]`` D or the ID select                     c39            c51
+AO22, INV  scan mux of each plain flop on ``scan_en``             c53, c52       none
+=========  =====================================================  =============  =============
+
+The 1.0 GHz part uses 21 spares in 6 clusters and the grade 18 in 5. The
+longest connection is 46 um on the 1.0 GHz part (the status copy to the read
+data, through c38) and 30 um on the grade. Each flop's clock joins the leaf of
+its gate's tree whose driver is nearest, so it loads exactly when its register
+does. The map is committed as ``eco/metal/layout_1000.map`` and
+``eco/metal/layout_1200.map``. ``flow/metal_eco.tcl`` refuses a map that names
+a used spare or a start net by name, and stops if any cell's master, place,
+orientation or status differs from the start.
+
+Scan
+----
+
+Every new flop is a scan flop in a chain of its own clock. On the 1.0 GHz part
+the spare is a plain ``DFFHQNx1``, so its cluster's AO22 selects the scan input
+on ``scan_en`` and its inverse from the cluster's INV. The snapshot flop is cut
+into chain 3 after ``u_ring.grid_cells[7]`` and the status copy into chain 0
+after ``u_ring.status_copy_signature``. Both add an inverting stage, as every
+``SDFHx1`` does, so the chains keep their polarity rule. On the grade the
+snapshot spare stays where it was in chain 13, and the status copy spare leaves
+chain 11, which closes around it, for chain 0 after
+``u_ring.apply_transfer[0]``. The scan order file is written by the ECO,
+check-targets counts a plain spare behind such a mux as scanned, the shift
+simulation expects the plain spares that the chain table lists, and the
+``scan_en`` measurement counts the mux selects as scan enables.
+
+Timing, hold and skew
+---------------------
+
+The idle term is a single-cycle ``clk`` path of up to seven gates. The flow's
+extracted timing gave it +553.8 ps at 1.0 GHz and +431.3 ps on the grade, and
+left the worst setup path where it was (+92.4 ps against the start's +92.6 ps,
+and +48.5 ps on both grade layouts). The snapshot to status-copy path is a
+crossing bounded by its ``set_max_delay`` of one core period. The read mux is
+a ``ring_clk`` path with a 10 ns period. Hold at FF is the risk on the short
+paths and the new scan links. The flow read at least +13.9 ps (the link out of
+the snapshot flop into ``u_ring.pending[5]``) at 1.0 GHz and +13.2 ps (into
+the grade's snapshot spare) on the grade, so no spare buffer was needed. Each
+new flop is a sink on a leaf that already had 20 or so, and register skew at
+SS stayed at 55.5 ps under 60 ps on the 1.0 GHz part and 30.2 ps under 50 ps
+on the grade.
+
+Checks and DRC
+--------------
+
+Each part has its own sign-off configuration, ``signoff/posadas_clb_metal.toml``
+and ``signoff/posadas_clb_metal_1200.toml``, which include their locked limits
+unchanged, keep base layers, pins, pin order and outline against the start,
+name both new flops in the crossing table and carry the project bars as goals:
+setup at SS no more than 5 ps under the start's (+101.9 ps and +50.2 ps),
+hold at FF of at least +8 ps, and logic power within 0.1 mW of the start's
+(22.00 mW and 27.26 mW). Every 10 um DRC window that holds a changed wire is
+listed from the routed DEF, and sign-off's own draw and seeds cover them.
+
 Open figures
 ============
 

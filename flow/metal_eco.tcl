@@ -328,7 +328,7 @@ foreach cluster [lsort [dict keys $clusters]] {
 }
 close $spare_report
 
-# Each used spare and the farthest cell it now connects to
+# Each used spare and the farthest cell it now connects to, clock and scan enable aside
 set record [open $results/metal_changes.txt w]
 foreach entry $edits { puts $record "edit $entry" }
 foreach spare $used {
@@ -336,6 +336,7 @@ foreach spare $used {
   foreach iterm [$spare getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match spare_*_low [$net getName]]} { continue }
+    if {[[$iterm getMTerm] getName] in {CLK SE}} { continue }
     foreach other [$net getITerms] {
       if {[$other getInst] ne $spare} { set farthest [expr {max($farthest, [distance_um $spare [$other getInst]])}] }
     }

@@ -2,9 +2,12 @@
 
     python3 scripts/drc_windows.py DEF RUN_FOLDER... > runs/NN_drc_windows.txt
     python3 scripts/drc_windows.py --eco ECO_CHANGES.txt DEF RUN_FOLDER...
+    python3 scripts/drc_windows.py --wires METAL_CHANGES.txt DEF RUN_FOLDER...
 
 With --eco, the cells that an ECO added (its eco_changes.txt) and the spare
 cells are also counted by window, to tell how much of the change was drawn.
+With --wires, the windows that hold a wire of a net that a metal ECO routed
+again (the net lines of its metal_changes.txt) are listed, drawn or not.
 
 Each window's markers lie inside it, so the median marker gives its column and
 row on the die's 10 um grid. The logic cells of the DEF (fill and taps aside)
@@ -46,9 +49,55 @@ def cells_by_window(def_path, pitch_x, pitch_y, columns, rows, names=None):
         counts[(min(int(x / pitch_x), columns - 1), min(int(y / pitch_y), rows - 1))] += 1
     return counts
 
+def wire_windows(def_path, net_names, pitch_x, pitch_y, columns, rows):
+    """Windows crossed by the routed wires of the named nets, from the DEF's NETS section."""
+    windows = collections.defaultdict(set)
+    inside = False
+    net = None
+    found = set()
+    for line in open(def_path):
+        if line.startswith('NETS '):
+            inside = True
+            continue
+        if line.startswith('END NETS'):
+            break
+        if not inside:
+            continue
+        match = re.match(r'\s*- (\S+)', line)
+        if match:
+            net = match.group(1).replace('\\', '')
+        if net not in net_names:
+            continue
+        found.add(net)
+        points = []
+        for x, y in re.findall(r'\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)', line):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == '*' else int(x) / 1000.0, last[1] if y == '*' else int(y) / 1000.0))
+        for index, point in enumerate(points):
+            previous = points[index - 1] if index else point
+            steps = max(1, int(max(abs(point[0] - previous[0]), abs(point[1] - previous[1])) / 1.0))
+            for step in range(steps + 1):
+                x = previous[0] + (point[0] - previous[0]) * step / steps
+                y = previous[1] + (point[1] - previous[1]) * step / steps
+                windows[(min(int(x / pitch_x), columns - 1), min(int(y / pitch_y), rows - 1))].add(net)
+    missing = net_names - found
+    if missing:
+        sys.exit('no wiring in %s for %d changed nets, such as %s' % (def_path, len(missing), sorted(missing)[0]))
+    return windows
+
 def main():
     arguments = sys.argv[1:]
     eco_names = None
+    wire_nets = None
+    if arguments[:1] == ['--wires']:
+        wire_nets = set()
+        for line in open(arguments[1]):
+            fields = line.split()
+            if fields and fields[0] == 'net':
+                wire_nets.add(fields[1].replace('\\', ''))
+        if not wire_nets:
+            sys.exit('no net line in ' + arguments[1])
+        arguments = arguments[2:]
     if arguments[:1] == ['--eco']:
         eco_names = set()
         for line in open(arguments[1]):
@@ -102,6 +151,12 @@ def main():
     left = sorted(((cells[w], w) for w in set((i, j) for i in range(columns) for j in range(rows)) - seen - empty),
                   reverse=True)
     print('  with logic cells: ' + ' '.join('%d,%d (%d)' % (w[0], w[1], n) for n, w in left))
+    if wire_nets is not None:
+        windows = wire_windows(def_path, wire_nets, pitch_x, pitch_y, columns, rows)
+        missed = sorted(set(windows) - seen)
+        print('windows with changed wires: %d of %d drawn (%d nets); not drawn: %s'
+              % (len(windows) - len(missed), len(windows), len(wire_nets), ' '.join('%d,%d' % w for w in missed) or 'none'))
+        print('  ' + ' '.join('%d,%d' % window for window in sorted(windows)))
     if eco_names is not None:
         for label, counts in (('cells added by the ECO', eco_cells), ('spare cells', spare_cells)):
             total = sum(counts.values())
