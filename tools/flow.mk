@@ -104,11 +104,13 @@ $(VIEWS)/$(TOP).gds: $(PNR)/final.gds
 
 # Four-state reset simulation
 .PHONY: reset-x scan-shift
-RESET_X_FILES := $(if $(filter eco grade,$(FROM)),build/eco/reset_x.f,tests/reset_x/files.f)
-reset-x: $(if $(filter eco grade,$(FROM)),$(ECO_SRC)/design.json)
+RESET_X_FILES := $(if $(filter eco grade,$(FROM)),build/eco/reset_x.f,$(if $(filter metal,$(FROM)),build/metal/reset_x.f,tests/reset_x/files.f))
+reset-x: $(if $(filter eco grade,$(FROM)),$(ECO_SRC)/design.json) $(if $(filter metal,$(FROM)),$(METAL_SRC)/design.json)
 	poppy sim -f $(RESET_X_FILES) --top posadas_clb_reset_x_tb --seed 1
 
 # Scan shift simulation on the stitched netlist, with both clocks at the shift period
+# The flops it must find in the chains are the scan flops and any plain spare flop that a metal ECO put into
+# a chain behind a scan mux.
 # The kit's cell models carry the RVT suffix, so a copy renamed for the LVT and SLVT cells of the netlist
 # is written first. Their primitives are guarded by ifdef, so both copies can be read together.
 SCAN_DIR ?= $(BUILD)/scan_shift
@@ -125,7 +127,7 @@ scan-shift: $(SCAN_DIR)/cells.v
 	poppy sim -f tests/scan_shift/files.f $(SCAN_DIR)/cells.v $(SCAN_NETLIST) -nospecify --timescale 1ns/1ps \
 		--top posadas_clb_scan_shift_tb --seed 1 +chains=$(SCAN_CHAINS) \
 		-GPORTS=$$(( $$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(SCAN_NETLIST)) + 1 )) \
-		+scan_flops=$$(grep -c '^ *SDFHx[0-9]*_ASAP7' $(SCAN_NETLIST)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+		+scan_flops=$$(python3 scripts/chained_flops.py $(SCAN_NETLIST) $(SCAN_CHAINS)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 		status=$$?; grep -E '^chain|SCAN SHIFT|rror' $(SCAN_DIR)/scan_shift.log; exit $$status
 
 # Functional ECO
