@@ -188,3 +188,45 @@ $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v $(ECO_VIEWS)/$(TOP)_func.sdc $(ECO
 $(ECO_VIEWS)/$(TOP).gds: $(ECO_PNR)/final.gds
 	@mkdir -p $(ECO_VIEWS)
 	cp $< $@
+
+# Metal-only ECO of one part: the start's final database is copied, flow/metal_eco.tcl wires the map's spare
+# cells and routes the changed nets, and flow/metal_final.tcl writes the final views and GDS. The Makefile
+# instantiates it for each part.
+# metal_part: folder, start folder, map, functional constraints, shift constraints, part
+define metal_part
+$(1)/pnr/metal_start_$(6).sha: $(2)/final.odb
+metal_start_$(6)_inputs = $(2)/final.odb
+metal_start_$(6)_command = copy
+$(1)/pnr/start.odb: $(1)/pnr/metal_start_$(6).sha
+	@mkdir -p $(1)/pnr
+	cp $(2)/final.odb $$@
+
+$(1)/pnr/metal_route_$(6).sha: $(1)/pnr/start.odb
+metal_route_$(6)_inputs = $(1)/pnr/start.odb $(3) $(2)/scan_chains.txt flow/metal_eco.tcl flow/settings.tcl flow/common.tcl $(4) $(5)
+metal_route_$(6)_command = metal $(THREADS)
+$(1)/pnr/route.odb $(1)/pnr/route.def $(1)/pnr/scan_chains.txt &: $(1)/pnr/metal_route_$(6).sha
+	RESULTS=$(1)/pnr METAL_MAP=$(3) METAL_CHAINS=$(2)/scan_chains.txt SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > $(1)/pnr/route.log 2>&1 \
+		|| { tail -40 $(1)/pnr/route.log; exit 1; }
+
+$(1)/pnr/metal_final_$(6).sha: $(1)/pnr/route.odb
+metal_final_$(6)_inputs = $(1)/pnr/route.odb flow/metal_final.tcl flow/merge_gds.py flow/settings.tcl flow/common.tcl $(4) $(5)
+metal_final_$(6)_command = final $(THREADS)
+$(1)/pnr/final.odb $(1)/pnr/final.def $(1)/pnr/final.v $(1)/pnr/final.spef $(1)/pnr/final.gds &: $(1)/pnr/metal_final_$(6).sha
+	RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/metal_final.tcl > $(1)/pnr/final.log 2>&1 \
+		|| { tail -40 $(1)/pnr/final.log; exit 1; }
+
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
+	@mkdir -p $(1)/views
+	CORNER=$$* RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_$$*.log 2>&1 \
+		|| { tail -40 $(1)/views/views_$$*.log; exit 1; }
+
+$(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/$(TOP)_func.sdc $(1)/views/$(TOP)_shift.sdc &: \
+		$(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
+	@mkdir -p $(1)/views
+	CORNER= RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_abstract.log 2>&1 \
+		|| { tail -40 $(1)/views/views_abstract.log; exit 1; }
+endef
