@@ -402,11 +402,12 @@ eco-mutants: $(ECO_SRC)/design.json
 	python3 tests/eco_mutants/run_mutants.py --source $(ECO_MUTANTS_SRC) --work $(ECO)/mutants --jobs 4
 
 # Test
-# Steps after ci-flow need its placed design, so they are counted as failed without a run when it fails.
-# The 1.2 GHz grade's flow then runs through global placement, with its placed checks and early sign-off.
+# The bench, coverage and mutants run on release 1.4's sources. Steps after ci-flow need its placed design,
+# so they are counted as failed without a run when it fails. The 1.2 GHz grade's flow then runs through global
+# placement, with its placed checks and early sign-off.
 test:
 	@passed=0; failed=0; placed=1; \
-	for step in function crc-distance eco:ci-flow eco:early eco:equiv eco:check-layout grade:ci-flow grade:early; do \
+	for step in metal:function crc-distance eco:ci-flow eco:early eco:equiv eco:check-layout grade:ci-flow grade:early; do \
 		from=$${step%%:*}; target=$${step#*:}; \
 		[ $$from = $$step ] && from=eco; \
 		[ $$target = ci-flow ] && placed=1; \
@@ -434,44 +435,6 @@ METAL_GRADE := build/metal_$(GRADE)
 METAL_START_SHA256 := 9a40dbc07d25f148146c177e02d39951796b9c10be73d17c0fb328617650fd10
 METAL_GRADE_START_SHA256 := a76af88631c02196ea19144b4faee8ff8226fffbc37e5f057d53a9308ed70a74
 
-# metal_part: folder, start folder, map, functional constraints, shift constraints, part
-define metal_part
-$(1)/pnr/metal_start_$(6).sha: $(2)/final.odb
-metal_start_$(6)_inputs = $(2)/final.odb
-metal_start_$(6)_command = copy
-$(1)/pnr/start.odb: $(1)/pnr/metal_start_$(6).sha
-	@mkdir -p $(1)/pnr
-	cp $(2)/final.odb $$@
-
-$(1)/pnr/metal_route_$(6).sha: $(1)/pnr/start.odb
-metal_route_$(6)_inputs = $(1)/pnr/start.odb $(3) $(2)/scan_chains.txt flow/metal_eco.tcl flow/settings.tcl flow/common.tcl $(4) $(5)
-metal_route_$(6)_command = metal $(THREADS)
-$(1)/pnr/route.odb $(1)/pnr/route.def $(1)/pnr/scan_chains.txt &: $(1)/pnr/metal_route_$(6).sha
-	RESULTS=$(1)/pnr METAL_MAP=$(3) METAL_CHAINS=$(2)/scan_chains.txt SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
-		laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > $(1)/pnr/route.log 2>&1 \
-		|| { tail -40 $(1)/pnr/route.log; exit 1; }
-
-$(1)/pnr/metal_final_$(6).sha: $(1)/pnr/route.odb
-metal_final_$(6)_inputs = $(1)/pnr/route.odb flow/metal_final.tcl flow/merge_gds.py flow/settings.tcl flow/common.tcl $(4) $(5)
-metal_final_$(6)_command = final $(THREADS)
-$(1)/pnr/final.odb $(1)/pnr/final.def $(1)/pnr/final.v $(1)/pnr/final.spef $(1)/pnr/final.gds &: $(1)/pnr/metal_final_$(6).sha
-	RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
-		laypnr -threads $(THREADS) -no_splash -exit flow/metal_final.tcl > $(1)/pnr/final.log 2>&1 \
-		|| { tail -40 $(1)/pnr/final.log; exit 1; }
-
-$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
-	@mkdir -p $(1)/views
-	CORNER=$$* RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
-		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_$$*.log 2>&1 \
-		|| { tail -40 $(1)/views/views_$$*.log; exit 1; }
-
-$(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/$(TOP)_func.sdc $(1)/views/$(TOP)_shift.sdc &: \
-		$(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
-	@mkdir -p $(1)/views
-	CORNER= RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
-		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_abstract.log 2>&1 \
-		|| { tail -40 $(1)/views/views_abstract.log; exit 1; }
-endef
 $(eval $(call metal_part,$(METAL),$(ECO_PNR),eco/metal/layout_1000.map,$(SDC_FUNC),$(SDC_SHIFT),1000))
 GRADE_SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
 GRADE_SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
