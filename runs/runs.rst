@@ -325,6 +325,17 @@ the standard-cell area without macros.
      - 11,407; 11,514 (grade)
      - 31_release_signoff.rst, 31_signoff_excerpt.txt
 
+   * - 32 buffers by kind and unit on both released layouts, hold paths at FF
+     - f6c3143
+     - census of the final layouts, no layout changed
+     -
+     -
+     -
+     -
+     -
+     - 11,407; 11,514 (grade)
+     - 32_buffer_census.rst
+
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.
