@@ -109,8 +109,8 @@ reset-x: $(if $(filter eco grade,$(FROM)),$(ECO_SRC)/design.json) $(if $(filter 
 	poppy sim -f $(RESET_X_FILES) --top posadas_clb_reset_x_tb --seed 1
 
 # Scan shift simulation on the stitched netlist, with both clocks at the shift period
-# The flops it must find in the chains are the scan flops and any plain spare flop that a metal ECO put into
-# a chain behind a scan mux.
+# The flops it must find in the chains are the scan flops and every plain flop that a metal ECO clocked (a
+# spare behind a scan mux), the reset synchronizers aside, so a clocked spare left out of the table fails.
 # The kit's cell models carry the RVT suffix, so a copy renamed for the LVT and SLVT cells of the netlist
 # is written first. Their primitives are guarded by ifdef, so both copies can be read together.
 SCAN_DIR ?= $(BUILD)/scan_shift
@@ -127,7 +127,7 @@ scan-shift: $(SCAN_DIR)/cells.v
 	poppy sim -f tests/scan_shift/files.f $(SCAN_DIR)/cells.v $(SCAN_NETLIST) -nospecify --timescale 1ns/1ps \
 		--top posadas_clb_scan_shift_tb --seed 1 +chains=$(SCAN_CHAINS) \
 		-GPORTS=$$(( $$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(SCAN_NETLIST)) + 1 )) \
-		+scan_flops=$$(python3 scripts/chained_flops.py $(SCAN_NETLIST) $(SCAN_CHAINS)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+		+scan_flops=$$(python3 scripts/chained_flops.py $(SCAN_NETLIST)) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 		status=$$?; grep -E '^chain|SCAN SHIFT|rror' $(SCAN_DIR)/scan_shift.log; exit $$status
 
 # Functional ECO
@@ -192,7 +192,8 @@ $(ECO_VIEWS)/$(TOP).gds: $(ECO_PNR)/final.gds
 # Metal-only ECO of one part: the start's final database is copied, flow/metal_eco.tcl wires the map's spare
 # cells and routes the changed nets, and flow/metal_final.tcl writes the final views and GDS. The Makefile
 # instantiates it for each part.
-# metal_part: folder, start folder, map, functional constraints, shift constraints, part
+# metal_part: folder, start folder, map, functional constraints, shift constraints, part, layout settings
+# over flow/settings.tcl
 define metal_part
 $(1)/pnr/metal_start_$(6).sha: $(2)/final.odb
 metal_start_$(6)_inputs = $(2)/final.odb
@@ -202,31 +203,31 @@ $(1)/pnr/start.odb: $(1)/pnr/metal_start_$(6).sha
 	cp $(2)/final.odb $$@
 
 $(1)/pnr/metal_route_$(6).sha: $(1)/pnr/start.odb
-metal_route_$(6)_inputs = $(1)/pnr/start.odb $(3) $(2)/scan_chains.txt flow/metal_eco.tcl flow/settings.tcl flow/common.tcl $(4) $(5)
+metal_route_$(6)_inputs = $(1)/pnr/start.odb $(3) $(2)/scan_chains.txt flow/metal_eco.tcl flow/settings.tcl flow/common.tcl $(4) $(5) $(7)
 metal_route_$(6)_command = metal $(THREADS)
 $(1)/pnr/route.odb $(1)/pnr/route.def $(1)/pnr/scan_chains.txt &: $(1)/pnr/metal_route_$(6).sha
-	RESULTS=$(1)/pnr METAL_MAP=$(3) METAL_CHAINS=$(2)/scan_chains.txt SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
+	RESULTS=$(1)/pnr METAL_MAP=$(3) METAL_CHAINS=$(2)/scan_chains.txt SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) $(if $(7),GRADE_SETTINGS=$(7)) \
 		laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > $(1)/pnr/route.log 2>&1 \
 		|| { tail -40 $(1)/pnr/route.log; exit 1; }
 
 $(1)/pnr/metal_final_$(6).sha: $(1)/pnr/route.odb
-metal_final_$(6)_inputs = $(1)/pnr/route.odb flow/metal_final.tcl flow/merge_gds.py flow/settings.tcl flow/common.tcl $(4) $(5)
+metal_final_$(6)_inputs = $(1)/pnr/route.odb flow/metal_final.tcl flow/merge_gds.py flow/settings.tcl flow/common.tcl $(4) $(5) $(7)
 metal_final_$(6)_command = final $(THREADS)
 $(1)/pnr/final.odb $(1)/pnr/final.def $(1)/pnr/final.v $(1)/pnr/final.spef $(1)/pnr/final.gds &: $(1)/pnr/metal_final_$(6).sha
-	RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) \
+	RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) THREADS=$(THREADS) $(if $(7),GRADE_SETTINGS=$(7)) \
 		laypnr -threads $(THREADS) -no_splash -exit flow/metal_final.tcl > $(1)/pnr/final.log 2>&1 \
 		|| { tail -40 $(1)/pnr/final.log; exit 1; }
 
-$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
+$(1)/views/$(TOP)_%.lib $(1)/views/$(TOP)_%.spef: $(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5) $(7)
 	@mkdir -p $(1)/views
-	CORNER=$$* RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
+	CORNER=$$* RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) $(if $(7),GRADE_SETTINGS=$(7)) \
 		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_$$*.log 2>&1 \
 		|| { tail -40 $(1)/views/views_$$*.log; exit 1; }
 
 $(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/$(TOP)_func.sdc $(1)/views/$(TOP)_shift.sdc &: \
-		$(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5)
+		$(1)/pnr/final.odb flow/views.tcl flow/settings.tcl $(4) $(5) $(7)
 	@mkdir -p $(1)/views
-	CORNER= RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) \
+	CORNER= RESULTS=$(1)/pnr SDC_FUNC=$(4) SDC_SHIFT=$(5) VIEWS=$(1)/views THREADS=$(THREADS) $(if $(7),GRADE_SETTINGS=$(7)) \
 		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_abstract.log 2>&1 \
 		|| { tail -40 $(1)/views/views_abstract.log; exit 1; }
 endef
