@@ -34,6 +34,14 @@ BUILD := build/$(TOP)_metal
 RTL := $(addprefix $(METAL_SRC)/,$(BASE_RTL))
 SIGNOFF_CONFIG := signoff/$(TOP)_metal.toml
 PIN_LIST ?= flow/pins.txt
+else ifeq ($(FROM),metal_grade)
+BUILD := build/$(TOP)_metal_$(GRADE)
+RTL := $(addprefix $(METAL_SRC)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/$(TOP)_metal_$(GRADE).toml
+PIN_LIST ?= flow/pins.txt
+SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 else ifeq ($(FROM),grade)
 BUILD := build/$(TOP)_$(GRADE)
 RTL := $(addprefix $(ECO_SRC)/,$(BASE_RTL))
@@ -178,7 +186,7 @@ $(METAL_SRC)/design.json: build/metal/metal_src.sha
 	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/tests/reset_x/files.f > build/metal/reset_x.f
 
 metal-src: $(METAL_SRC)/design.json
-ifeq ($(FROM),metal)
+ifneq ($(filter metal metal_grade,$(FROM)),)
 $(RTL): $(METAL_SRC)/design.json ;
 $(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(METAL_SRC)/design.json
 endif
@@ -209,7 +217,7 @@ equiv: $(EQ)/pass
 
 # The ECO's configuration reads the patched sources.
 SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)$(if $(filter grade,$(FROM)),$(GRADE_DESIGN))$(if \
-	$(filter metal,$(FROM)),$(METAL_SRC)/design.json)
+	$(filter metal,$(FROM)),$(METAL_SRC)/design.json)$(if $(filter metal_grade,$(FROM)),$(METAL_GRADE_DESIGN))
 
 bench: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -438,7 +446,7 @@ METAL_GRADE_START_SHA256 := a76af88631c02196ea19144b4faee8ff8226fffbc37e5f057d53
 $(eval $(call metal_part,$(METAL),$(ECO_PNR),eco/metal/layout_1000.map,$(SDC_FUNC),$(SDC_SHIFT),1000))
 GRADE_SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
 GRADE_SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
-$(eval $(call metal_part,$(METAL_GRADE),build/$(TOP)_$(GRADE)/pnr,eco/metal/layout_$(GRADE).map,$(GRADE_SDC_FUNC),$(GRADE_SDC_SHIFT),$(GRADE)))
+$(eval $(call metal_part,$(METAL_GRADE),build/$(TOP)_$(GRADE)/pnr,eco/metal/layout_$(GRADE).map,$(GRADE_SDC_FUNC),$(GRADE_SDC_SHIFT),$(GRADE),flow/grade_$(GRADE).tcl))
 
 METAL_VIEW_FILES = $(addprefix $(1)/views/$(TOP),_SS.lib _FF.lib .lef .v _func.sdc _shift.sdc)
 metal-layout: $(METAL)/pnr/final.def
@@ -461,7 +469,7 @@ metal-eco-grade:
 	@echo "$(METAL_GRADE_START_SHA256)  build/$(TOP)_$(GRADE)/pnr/final.def" | sha256sum --check --status \
 		|| { echo "metal: build/$(TOP)_$(GRADE)/pnr/final.def is not release 1.3's"; exit 1; }
 	@echo "metal: start is release 1.3's final layout, sha256 $$(sha256sum build/$(TOP)_$(GRADE)/pnr/final.def | cut -c1-64)"
-	$(MAKE) --no-print-directory FROM=metal synth
+	$(MAKE) --no-print-directory FROM=metal_grade synth
 	$(MAKE) --no-print-directory metal-layout-grade
 
 # Project checks of the metal ECO's layouts
@@ -471,11 +479,13 @@ METAL_NETLIST := build/$(TOP)_metal/synth/$(TOP).v
 	metal-release-views metal-release-views-grade metal-reset-x signoff-metal signoff-metal-grade \
 	signoff-releases
 
-# metal_checks: folder, functional constraints, shift constraints, floorplan, part suffix
+# metal_checks: folder, functional constraints, shift constraints, floorplan, part suffix, synthesized netlist,
+# layout settings over flow/settings.tcl
 define metal_checks
 metal-check-targets$(5):
-	RESULTS=$(1)/pnr NETLIST=$(METAL_NETLIST) SDC_FUNC=$(2) SDC_SHIFT=$(3) THREADS=$(THREADS) DEF=$(1)/pnr/final.def \
-		SPEF=$(1)/pnr/final.spef FLOORPLAN_DEF=$(4) openroad -no_init -no_splash -exit scripts/check_targets.tcl
+	RESULTS=$(1)/pnr NETLIST=$(6) SDC_FUNC=$(2) SDC_SHIFT=$(3) THREADS=$(THREADS) DEF=$(1)/pnr/final.def \
+		SPEF=$(1)/pnr/final.spef FLOORPLAN_DEF=$(4) $(if $(7),GRADE_SETTINGS=$(7)) \
+		openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 metal-scan-en-delay$(5):
 	DEF=$(1)/pnr/final.def SPEF=$(1)/pnr/final.spef SDC_FUNC=$(2) openroad -no_init -no_splash -exit scripts/scan_en_delay.tcl
@@ -487,8 +497,9 @@ metal-scan-shift$(5):
 metal-check-model$(5):
 	$(MAKE) --no-print-directory check-model MODEL_VIEWS=$(1)/views MODEL_CHECK=$(1)/model_check SDC_FUNC=$(2)
 endef
-$(eval $(call metal_checks,$(METAL),$(SDC_FUNC),$(SDC_SHIFT),$(BASE_PNR)/floorplan.def,))
-$(eval $(call metal_checks,$(METAL_GRADE),$(GRADE_SDC_FUNC),$(GRADE_SDC_SHIFT),build/$(TOP)_$(GRADE)/pnr/floorplan.def,-grade))
+METAL_GRADE_NETLIST := build/$(TOP)_metal_$(GRADE)/synth/$(TOP).v
+$(eval $(call metal_checks,$(METAL),$(SDC_FUNC),$(SDC_SHIFT),$(BASE_PNR)/floorplan.def,,$(METAL_NETLIST),))
+$(eval $(call metal_checks,$(METAL_GRADE),$(GRADE_SDC_FUNC),$(GRADE_SDC_SHIFT),build/$(TOP)_$(GRADE)/pnr/floorplan.def,-grade,$(METAL_GRADE_NETLIST),flow/grade_$(GRADE).tcl))
 
 metal-check-model-bad:
 	$(MAKE) --no-print-directory check-model-bad RELEASE_VIEWS=views/metal MODEL_CHECK=$(METAL)/model_check
@@ -538,3 +549,19 @@ signoff-releases:
 		echo "signoff-$$part took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ $$failed = 0 ]
+
+# DRC windows of the rerouted wires against the draws on record: the part's whole sign-off and its seeds
+# (signoff run ... --only drc --seed N --out build/signoff/metal_drc_seedN). Fails while a window that holds
+# a changed wire is undrawn.
+.PHONY: metal-drc-windows metal-drc-windows-grade
+METAL_DRC_RUNS ?= build/signoff/$(TOP)_metal $(sort $(wildcard build/signoff/metal_drc_seed*))
+METAL_GRADE_DRC_RUNS ?= build/signoff/$(TOP)_metal_$(GRADE) $(sort $(wildcard build/signoff/metal_$(GRADE)_drc_seed*))
+metal-drc-windows:
+	python3 scripts/drc_windows.py --wires $(METAL)/pnr/metal_changes.txt $(METAL)/pnr/final.def \
+		$(METAL_DRC_RUNS) > $(METAL)/drc_windows.txt; \
+		status=$$?; grep -A1 '^windows with changed wires' $(METAL)/drc_windows.txt; exit $$status
+
+metal-drc-windows-grade:
+	python3 scripts/drc_windows.py --wires $(METAL_GRADE)/pnr/metal_changes.txt $(METAL_GRADE)/pnr/final.def \
+		$(METAL_GRADE_DRC_RUNS) > $(METAL_GRADE)/drc_windows.txt; \
+		status=$$?; grep -A1 '^windows with changed wires' $(METAL_GRADE)/drc_windows.txt; exit $$status

@@ -248,12 +248,23 @@ while {[gets $file line] >= 0} {
       set spare [find_inst [lindex $fields 2]]
       set spare_name [plain [$spare getName]]
       if {[lindex $fields 1] eq "remove"} {
+        # The link's start loads (the next flop's SI, or the hold buffers in
+        # front of it) move to the spare's scan input, so the closed link
+        # keeps its hold delay.
         lassign [chain_position $spare_name] index position
-        set next [scan_successor $index $position]
-        if {$next eq ""} { error "metal: $spare_name ends its chain" }
+        if {[scan_successor $index $position] eq ""} { error "metal: $spare_name ends its chain" }
         set before [[$spare findITerm SI] getNet]
-        $next disconnect
-        $next connect $before
+        set output [[$spare findITerm QN] getNet]
+        set moved 0
+        foreach iterm [$output getITerms] {
+          if {![$iterm isInputSignal]} { continue }
+          set pin [list [plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName]]
+          if {$pin ni [dict get $start_nets [$output getName]]} { continue }
+          $iterm disconnect
+          $iterm connect $before
+          incr moved
+        }
+        if {$moved == 0} { error "metal: $spare_name drives no link of its chain" }
         [$spare findITerm SI] disconnect
         lset chains $index 1 [lreplace [lindex $chains $index 1] $position $position]
         lappend edits "scan remove $spare_name"
@@ -357,6 +368,20 @@ foreach net [$block getNets] {
 }
 foreach name $changed { puts $record "net $name" }
 close $record
+
+# A changed net with a driver must still have a load.
+set unloaded {}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { continue }
+  set drivers 0
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$drivers > 0 && $loads == 0} { lappend unloaded $name }
+}
+if {[llength $unloaded]} { error "metal: changed nets left without a load: [join $unloaded {, }]" }
 puts "metal: [llength $changed] nets to route"
 global_route -end_incremental -congestion_report_file $results/congestion.rpt
 

@@ -210,7 +210,13 @@ proc scan_muxed {inst} {
     if {![string match AO22* [[$mux getMaster] getName]]} { return 0 }
     set select [[$mux findITerm A1] getNet]
     set inverse [[$mux findITerm B1] getNet]
-    if {$select eq "NULL" || $inverse eq "NULL"} { return 0 }
+    set link [[$mux findITerm A2] getNet]
+    if {$select eq "NULL" || $inverse eq "NULL" || $link eq "NULL"} { return 0 }
+    # The scan input must come from a chain link, not from a tie.
+    foreach driver [$link getITerms] {
+      if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+    if {[string match spare_*_low [$link getName]]} { return 0 }
     foreach driver [$inverse getITerms] {
       if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]
           && [scan_enable_net $select] && [scan_enable_net [[[$driver getInst] findITerm A] getNet]]} {

@@ -7,7 +7,8 @@
 With --eco, the cells that an ECO added (its eco_changes.txt) and the spare
 cells are also counted by window, to tell how much of the change was drawn.
 With --wires, the windows that hold a wire of a net that a metal ECO routed
-again (the net lines of its metal_changes.txt) are listed, drawn or not.
+again (the net lines of its metal_changes.txt) are listed, drawn or not, and
+the script fails while any of them is undrawn.
 
 Each window's markers lie inside it, so the median marker gives its column and
 row on the die's 10 um grid. The logic cells of the DEF (fill and taps aside)
@@ -157,6 +158,8 @@ def main():
         print('windows with changed wires: %d of %d drawn (%d nets); not drawn: %s'
               % (len(windows) - len(missed), len(windows), len(wire_nets), ' '.join('%d,%d' % w for w in missed) or 'none'))
         print('  ' + ' '.join('%d,%d' % window for window in sorted(windows)))
+        if missed:
+            sys.exit('drc_windows.py: %d windows with changed wires were never drawn' % len(missed))
     if eco_names is not None:
         for label, counts in (('cells added by the ECO', eco_cells), ('spare cells', spare_cells)):
             total = sum(counts.values())

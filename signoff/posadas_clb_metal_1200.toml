@@ -2,7 +2,7 @@ include = "signoff/posadas_clb_1200.limits.toml"
 design = "build/metal/design_1200.json"
 
 [files]
-synth = "build/posadas_clb_metal/synth/posadas_clb.v"
+synth = "build/posadas_clb_metal_1200/synth/posadas_clb.v"
 def = "build/metal_1200/pnr/final.def"
 gds = "build/metal_1200/pnr/final.gds"
 
