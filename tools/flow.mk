@@ -231,3 +231,17 @@ $(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/$(TOP)_func.sdc $(1)/views/
 		laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl > $(1)/views/views_abstract.log 2>&1 \
 		|| { tail -40 $(1)/views/views_abstract.log; exit 1; }
 endef
+
+# The metal ECO must refuse a map that takes a spare already in use: the second line of the bad map
+# names the first line's XOR2 again.
+.PHONY: metal-map-bad
+metal-map-bad: build/metal/pnr/start.odb
+	@mkdir -p build/metal/map_bad
+	ln -sf ../pnr/start.odb build/metal/map_bad/start.odb
+	@if RESULTS=build/metal/map_bad METAL_MAP=tests/cases/metal_used_spare.map METAL_CHAINS=$(ECO_PNR)/scan_chains.txt \
+		SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+		laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > build/metal/map_bad/route.log 2>&1; then \
+		echo "metal ECO took a map that uses spare_c50_xor2 twice"; exit 1; fi
+	@grep -q "spare_c50_xor2 input A is already in use" build/metal/map_bad/route.log \
+		|| { tail -5 build/metal/map_bad/route.log; echo "metal ECO failed on the bad map for another reason"; exit 1; }
+	@echo "metal ECO refuses a spare that is already in use, as it must"
