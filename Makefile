@@ -507,6 +507,19 @@ metal-check-model-bad:
 metal-reset-x:
 	$(MAKE) --no-print-directory FROM=metal reset-x
 
+# check-targets must count a spare flop whose scan mux takes its scan input from the tie as a plain flop
+.PHONY: metal-scan-mux-bad
+metal-scan-mux-bad: $(METAL)/pnr/final.def
+	python3 tests/cases/scan_mux_tied.py $(METAL)/pnr/final.def spare_c53_ao22 $(METAL)/scan_mux_tied.def
+	@if RESULTS=$(METAL)/pnr NETLIST=$(METAL_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+		DEF=$(METAL)/scan_mux_tied.def SPEF=$(METAL)/pnr/final.spef FLOORPLAN_DEF=$(BASE_PNR)/floorplan.def \
+		openroad -no_init -no_splash -exit scripts/check_targets.tcl > $(METAL)/scan_mux_tied.log 2>&1; then \
+		echo "check_targets.tcl passed a scan mux fed from the tie"; exit 1; fi
+	@grep "scan_flops" $(METAL)/scan_mux_tied.log
+	@grep -q "^FAIL scan_flops .*elsewhere: spare_c53_dff" $(METAL)/scan_mux_tied.log \
+		|| { echo "check_targets.tcl failed on the tied scan mux for another reason"; exit 1; }
+	@echo "check_targets.tcl counts a spare behind a tied scan mux as a plain flop, as it must"
+
 # The models of both parts are committed; the abstract stays release 1.2's.
 metal-release-views: metal-views
 	@mkdir -p views/metal
@@ -518,7 +531,7 @@ metal-release-views-grade: metal-views-grade
 
 # Whole sign-off of both release 1.4 parts, each with the project's own checks
 METAL_SCRIPTS := metal-check-targets metal-scan-shift metal-scan-en-delay metal-reset-x metal-check-model \
-	metal-check-model-bad crc-distance
+	metal-check-model-bad metal-map-bad metal-scan-mux-bad crc-distance
 METAL_GRADE_SCRIPTS := metal-check-targets-grade metal-scan-shift-grade metal-scan-en-delay-grade metal-check-model-grade
 signoff-metal: metal-eco
 	$(MAKE) --no-print-directory metal-views
