@@ -648,3 +648,114 @@ round added these:
   the first synchronizer flop captures the request.
 * Both parts read ID 0xC1B0020C, so software cannot tell them apart.
 * A spare flop near the south edge may end a chain.
+
+Review of the metal-only ECO
+============================
+
+The change of release 1.4 (STATUS[5] idle and ID revision 0x03 as a
+metal-only ECO on both released parts) was reviewed from the requirements and
+the architecture before any wiring, which gave M1 to M3. The plan's section
+Metal-only ECO (release 1.4) was then read against the RTL, the maps, the make
+rules and the first ECO layouts, which gave E1 to E8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - STATUS[5] was to be the block's ``drained``, which carries the open
+       count pass. Apply GRID 0x00040808, send one frame, let its
+       ``pair_last`` beat be accepted and hold ``atom_valid`` low. The count
+       unit opens the next count pass within 8 cycles and waits in it, so
+       ``drained`` stays 0 for as long as the configured block sits idle.
+       Its only reader also folds its terms into ``apply_now``, so the
+       netlist may hold no net to tap.
+     - Idle is defined by the work that a clock stop would lose, with a
+       case table in the interface specification. The spare logic is built
+       from register outputs and decode nets of the start netlists.
+     - bench test ``idle``, which reads STATUS[5] in every row of the table,
+       and the mutants of ``tests/metal_mutants``
+   * - M2
+     - high
+     - On the 1.0 GHz part the spare flops are ``DFFHQNx1`` with no scan
+       input, so two functional flops would sit outside every chain and the
+       scan-flop count would fail.
+     - Each new flop gets a scan mux from its cluster's AO22 and INV on
+       ``scan_en`` and is cut into a chain of its own clock. On the grade
+       the status-copy spare leaves its ``clk`` chain for chain 0.
+     - check-targets' scan-flop count, the shift simulation through every
+       chain and sign-off's hold in shift mode, on both ECO layouts
+   * - M3
+     - high
+     - A second patch in ``eco/`` would feed the one source copy that both
+       release 1.2's ECO and the grade are built from, so neither start
+       would be the taped-out layout, and only release 1.1's start DEF was
+       held to a sha256.
+     - The new patch goes to a source copy of its own. Both starts are held
+       to their released final DEF's sha256 before the metal ECO runs.
+     - the release sign-off from a clean checkout, which prints both starts'
+       sha256, and sign-off's frozen check against them
+   * - E1
+     - high
+     - The snapshot takes idle from the state before its edge, and the copy
+       is several ``ring_clk`` cycles old when it is read. A controller that
+       reads 1 and then stops ``clk`` can lose a record accepted in between,
+       and reading twice does not close the window.
+     - The specification gives the copy's worst age and requires the
+       controller to hold ``atom_valid`` low from before the snapshot that
+       it reads until ``clk`` is stopped.
+     - bench test ``idle``: ``clk`` stopped for 100 cycles on an idle block
+       with ``atom_valid`` held low, then a frame checked whole
+   * - E2
+     - high
+     - The bench had no case for a count pass that has taken exactly one
+       record, where only the ``pass_active`` term of ``pass_waiting`` reads
+       busy, so that term could be lost unseen.
+     - A case with one record taken is added, and a mutant drops the term.
+     - bench test ``idle`` and mutant ``waiting_active``
+   * - E3
+     - medium
+     - The grade's scan removal of the status-copy spare took out the hold
+       buffers on the chain-11 link that closes around it.
+     - The removal keeps every buffer on the joined link.
+     - run 34 (hold at FF in shift mode)
+   * - E4
+     - low
+     - A changed net could be left with a driver and no load, and the ECO
+       would still route it.
+     - The ECO stops on any changed net with a driver and no load.
+     - run 34, whose ECO log lists no such net
+   * - E5
+     - low
+     - The shift count and check-targets' mux rule read a spare as muxed
+       even with its scan input on the tie.
+     - The shift count comes from the netlist alone, and check-targets
+       requires the AO22's scan input from a chain link.
+     - ``make metal-scan-mux-bad``, which must fail on a DEF with the mux's
+       scan input moved to the tie
+   * - E6
+     - low
+     - The plan stated the bars as if they were the starts' figures.
+     - The plan gives the starts' sign-off figures and the bars apart.
+     - the plan, Checks and DRC
+   * - E7
+     - low
+     - The plan did not say that changed nets are routed whole, so the DRC
+       windows to cover were undercounted, and no check tied the windows
+       to the draws.
+     - The plan lists the nets routed whole, and ``make metal-drc-windows``
+       fails while a window with a changed wire is undrawn.
+     - run 35 (DRC seeds)
+   * - E8
+     - low
+     - Three rows of the case table were wrong: a count pass while a scatter
+       pass is expected, a dropped count pass after its ``atom_last``, and a
+       ring reset while ``clk`` is stopped.
+     - The rows are corrected from the RTL.
+     - bench test ``idle``

@@ -1629,11 +1629,22 @@ Checks and DRC
 Each part has its own sign-off configuration, ``signoff/posadas_clb_metal.toml``
 and ``signoff/posadas_clb_metal_1200.toml``, which include their locked limits
 unchanged, keep base layers, pins, pin order and outline against the start,
-name both new flops in the crossing table and carry the project bars as goals:
-setup at SS no more than 5 ps under the start's (+101.9 ps and +50.2 ps),
-hold at FF of at least +8 ps, and logic power within 0.1 mW of the start's
-(22.00 mW and 27.26 mW). Every 10 um DRC window that holds a changed wire is
-listed from the routed DEF, and sign-off's own draw and seeds cover them.
+name both new flops in the crossing table and carry the project bars as goals.
+Sign-off read the starts at +106.92 ps and +55.19 ps worst setup at SS and
+21.902 mW and 27.163 mW logic power on the workload. The bars are therefore
+setup of at least +101.9 ps and +50.2 ps (5 ps under the start), hold at FF of
+at least +8 ps, and logic power of at most 22.00 mW and 27.26 mW (0.1 mW over
+the start).
+
+Every changed net is ripped up and routed whole, so the changed wires are more
+than the new nets. On the 1.0 GHz part they include the two clock leaves that
+the new flops join, the two ``scan_en`` nets that reach the scan muxes (47 SE
+loads between them) and the ring reset synchronizer's output. On the grade
+they include four clock leaves, because the status copy spare moves from one
+leaf to another along with its chain. ``metal_changes.txt`` lists every
+changed net. ``make metal-drc-windows`` (and ``-grade``) lists each 10 um DRC
+window that holds a changed wire, from the routed DEF, and fails while one of
+them is drawn neither by sign-off's own draw nor by a seed.
 
 Open figures
 ============
