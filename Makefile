@@ -409,6 +409,17 @@ eco-mutants: $(ECO_SRC)/design.json
 	cp --parents -r doc constraints signoff/posadas_clb.limits.toml $(ECO_MUTANTS_SRC)/
 	python3 tests/eco_mutants/run_mutants.py --source $(ECO_MUTANTS_SRC) --work $(ECO)/mutants --jobs 4
 
+# Mutants of release 1.4's idle logic and ID against the testbench, outside CI (about 35 minutes on four jobs)
+.PHONY: metal-mutants
+METAL_MUTANTS_SRC := build/metal/mutants_src
+metal-mutants: $(METAL_SRC)/design.json
+	rm -rf $(METAL_MUTANTS_SRC)
+	mkdir -p $(METAL_MUTANTS_SRC)
+	cp -r $(METAL_SRC)/. $(METAL_MUTANTS_SRC)/
+	cp --parents -r doc constraints signoff/posadas_clb.limits.toml $(METAL_MUTANTS_SRC)/
+	python3 tests/eco_mutants/run_mutants.py --source $(METAL_MUTANTS_SRC) --work build/metal/mutants \
+		--list tests/metal_mutants/mutants.txt --jobs 4 --cores 1
+
 # Test
 # The bench, coverage and mutants run on release 1.4's sources. Steps after ci-flow need its placed design,
 # so they are counted as failed without a run when it fails. The 1.2 GHz grade's flow then runs through global

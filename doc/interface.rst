@@ -425,9 +425,9 @@ bits and wrap.
    * - 0x00
      - ID
      - RO
-     - [31:16] 0xC1B0, [15:8] 0x02 (revision), [7:0] ``MATCH_UNITS``.
-       0xC1B0020C at 12 match units. Releases 1.0 and 1.1 read revision
-       0x01
+     - [31:16] 0xC1B0, [15:8] 0x03 (revision), [7:0] ``MATCH_UNITS``.
+       0xC1B0030C at 12 match units. Releases 1.0 and 1.1 read revision
+       0x01, and releases 1.2 and 1.3 read 0x02
    * - 0x01
      - GRID
      - RW
@@ -449,7 +449,7 @@ bits and wrap.
      - RO
      - [0] configured, [1] last apply refused, [2] apply pending in the core,
        [3] clearing the count memory after a core reset, [4] the last frame
-       flagged bad had a signature mismatch
+       flagged bad had a signature mismatch, [5] idle (see Idle)
    * - 0x05
      - ACTIVE_GRID
      - RO
@@ -518,9 +518,20 @@ handshake refreshes the copy continuously, raising a new request as soon as the
 previous one has completed. The core copies all its status into the snapshot
 register on one ``clk`` edge, and the fields of one snapshot agree with each
 other. An event on the edge of a copy is in that snapshot or the next, and the
-order is free. Once the core's counters stop changing, all status registers
-show the final value within 16 ``ring_clk`` cycles. After a ring reset the
-copy reads 0 until the first snapshot completes.
+order is free. After a ring reset the copy reads 0 until the first snapshot
+completes.
+
+Each direction of the handshake is seen after two synchronizer flops and acted
+on at the next edge, so it takes up to three cycles of the receiving clock. A
+snapshot reaches the copy at most 3 ``ring_clk`` cycles after the ``clk`` edge
+that took it. The ring then drops the request, the core drops its acknowledge
+within 3 ``clk`` cycles, the ring raises the next request within 3
+``ring_clk`` cycles, and the core takes the next snapshot within 3 ``clk``
+cycles, which reaches the copy 3 ``ring_clk`` cycles later. A read therefore
+shows a snapshot taken at most 9 ``ring_clk`` cycles plus 6 ``clk`` cycles
+before the ``ring_clk`` edge that executes it, which is 96 ns at the nominal
+clocks. Once the core's counters stop changing, all status registers show the
+final value within that time.
 
 The counters are in the core. A core reset clears them, and a ring reset
 leaves them running.
@@ -536,6 +547,122 @@ but whose range check fails counts a bad frame with STATUS[4] 0. That takes
 records that cancel in the signature and also change cells, for example the
 cancelling pattern of Pass signature applied to two atoms that it moves into
 the cell before an empty cell.
+
+Idle
+----
+
+STATUS[5] tells the node's power controller when ``clk`` may be stopped. A
+snapshot shows 1 when stopping ``clk`` at that edge would lose no work, which
+means that all of the following hold:
+
+* no record has been accepted whose frame's ``pair_last`` beat is still
+  outstanding, and a dropped pass has been closed by the count unit,
+* nothing waits to be scattered, streamed or sent on the pair link,
+* no set is pending in the core (STATUS[2] 0),
+* the count memory is not being cleared (STATUS[3] 0).
+
+A configured block between frames is idle. It has already opened its next
+count pass, so ``atom_ready`` is high and the block is not drained in the sense
+of Configuration, but the pass has taken no record. An apply that the core has
+not taken yet (APPLY[2:0] not 0 while STATUS[2] is 0) does not make the block
+busy either, since the core takes it once ``clk`` runs again. The bit covers
+the binner's own work. The force-return bus runs on ``clk`` as well and stops
+with it, so ``clk`` may be stopped only while the bus carries nothing that the
+neighbours need.
+
+The snapshot takes the bit on the same ``clk`` edge as its other fields, from
+the state before that edge. A record accepted on the edge of a snapshot
+therefore shows only from the next snapshot on. To stop ``clk``, the
+controller lowers ``atom_valid``, waits at least the copy's worst age (see
+Status and snapshot), reads STATUS once and stops ``clk`` if STATUS[5] is 1,
+holding ``atom_valid`` low until ``clk`` is stopped. A second read does not
+make the first one safer, because both can show the same snapshot. While
+``clk`` is stopped the copy keeps its last snapshot, since snapshots need
+``clk``. Once ``clk`` runs again the block carries on where it stopped.
+
+Once the ``pair_last`` beat of the last frame in flight is accepted, the bit
+reads 1 in snapshots from the second ``clk`` edge after that beat. A snapshot
+on the edge at which ``atom_ready`` rises for a count pass may read 0 although
+no record has been taken, because the input sees the pass open one cycle after
+the count unit. That reading errs towards busy.
+
+In the table, edge n counts ``clk`` edges from the edge that accepted the
+record named in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - State of the block
+     - STATUS[5]
+     - Note
+   * - configured, between frames, with the next count pass open and no record
+       taken
+     - 1
+     - ``atom_ready`` is high
+   * - count pass after its first record, including records still in the
+       input skid or the hasher
+     - 0
+     -
+   * - count pass of one record, after the input has closed the pass and
+       before the count unit has taken the record
+     - 0
+     - edges 1 to 4 after the record
+   * - drain and scan of the count pass, and the scatter pass open before its
+       first record
+     - 0
+     -
+   * - count pass arriving while a scatter pass is expected
+     - 0
+     - the pass is dropped, and its frame stays in flight
+   * - scatter pass
+     - 0
+     - bank stalls included
+   * - range fill, and a scattered frame that waits for the stream of the
+       frame before it
+     - 0
+     -
+   * - streaming
+     - 0
+     - stalls for pair credit included
+   * - pair output draining, up to the edge after the frame's ``pair_last``
+       beat is accepted
+     - 0
+     - 1 from the second edge after that beat, with nothing else in flight
+   * - a dropped pass where a count pass is expected (a scatter pass, or any
+       pass dropped after a core reset), after its first record
+     - 0, then 1 at edge 6 after its ``atom_last``
+     - 0 again at edge 7, where the next count pass opens, and 1 from edge 8
+   * - core reset, from edge 3 of the reset until the count memory has been
+       cleared (STATUS[3] 1)
+     - 0
+     - the copy shows it from the next snapshot
+   * - unconfigured after the clear (STATUS[0] 0)
+     - 1
+     - ``atom_ready`` is low
+   * - a set pending in the core (STATUS[2] 1)
+     - 0
+     - while the open count pass is withdrawn and the set is checked
+   * - a set refused (STATUS[1] 1) on a block that is otherwise idle
+     - 1
+     - 0 while it was pending, 1 again once it is refused
+   * - core reset alone
+     - 0, then 1
+     - frames in flight are abandoned, so once the clear has ended the
+       unconfigured block reads 1
+   * - ring reset alone
+     - 0 in the copy
+     - until the first snapshot after the ring reset completes. The core keeps
+       its frames, and the copy then shows its state as before
+   * - ring reset while ``clk`` is stopped
+     - 0 in the copy
+     - until ``clk`` runs again and a snapshot completes
+
+Example: apply GRID 0x00040808, send one frame, let its ``pair_last`` beat be
+accepted and hold ``atom_valid`` low. The next count pass opens within 8
+``clk`` cycles, and STATUS[5] reads 1 for as long as the sender waits. The
+first record accepted after that makes it 0 from the next snapshot on, until
+the second edge after that frame's ``pair_last`` beat.
 
 Force-return bus
 ================
@@ -597,6 +724,10 @@ Where requests meet
        checked and applied (or refused) at the boundary.
    * - snapshot and a counter event on the same ``clk`` edge
      - The event shows in this snapshot or the next. The order is free.
+   * - snapshot and the first record of a frame, or a set reaching the core,
+       on the same ``clk`` edge
+     - The snapshot shows the block as it was before that edge, without the
+       record or the set. The next snapshot shows them.
 
 Resets
 ======
@@ -636,10 +767,10 @@ reset as in operation.
      - a request withdrawn by the reset leads to the set being applied whole
        or not at all
    * - status
-     - counters return to 0 and STATUS shows configured 0 and clearing 1,
-       which the copy shows after the next snapshot
-     - the copy reads 0 until the first snapshot completes, and the counters
-       keep running
+     - counters return to 0 and STATUS shows configured 0, clearing 1 and
+       idle 0, which the copy shows after the next snapshot
+     - the copy reads 0, STATUS[5] included, until the first snapshot
+       completes, and the counters keep running
    * - snapshot handshake
      - keeps running, so a snapshot in progress completes
      - reset on both sides

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Runs the testbench on copies of the RTL, each with one mutant of mutants.txt applied.
 
-usage: run_mutants.py [--source ROOT] [--work DIR] [--jobs N] [NAME ...]
+usage: run_mutants.py [--source ROOT] [--work DIR] [--list FILE] [--jobs N] [--cores N] [NAME ...]
 """
 
 import argparse
@@ -68,12 +68,14 @@ def prepare(source, folder, edits):
         path.write_text(text.replace(old, new))
 
 
-def run(source, work, name, edits):
+def run(source, work, name, edits, cores):
     folder = work / name
     prepare(source, folder, edits)
+    command = ['signoff', 'run', 'signoff/mutant.toml', '--only', 'design,bench']
+    if cores:
+        command += ['-j', str(cores)]
     with open(folder / 'signoff.log', 'w') as log:
-        subprocess.run(['signoff', 'run', 'signoff/mutant.toml', '--only', 'design,bench'],
-                       cwd=folder, stdout=log, stderr=subprocess.STDOUT)
+        subprocess.run(command, cwd=folder, stdout=log, stderr=subprocess.STDOUT)
     report = folder / 'build' / 'signoff' / 'mutant' / 'report.json'
     if not report.exists():
         return 'no report', []
@@ -92,6 +94,7 @@ def main():
     parser.add_argument('--work', type=pathlib.Path, default=PROJECT / 'build' / 'eco_mutants')
     parser.add_argument('--list', type=pathlib.Path, default=HERE / 'mutants.txt')
     parser.add_argument('--jobs', type=int, default=3)
+    parser.add_argument('--cores', type=int, help='cores for each sign-off run (default: its own)')
     parser.add_argument('names', nargs='*', help='mutants to run (default: all)')
     args = parser.parse_args()
 
@@ -105,7 +108,8 @@ def main():
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run, args.source.resolve(), args.work.resolve(), name, edits): name for name, edits in jobs}
+        futures = {pool.submit(run, args.source.resolve(), args.work.resolve(), name, edits, args.cores): name
+                   for name, edits in jobs}
         for future in concurrent.futures.as_completed(futures):
             name = futures[future]
             try:
