@@ -9,12 +9,142 @@ straight through the block from west to east, so copies placed in a row abut
 bus to bus. What the block does at its ports is given in the interface
 specification, and how it is built in the Posadas-CLB specification.
 
+Release 1.4 is the current release. It adds STATUS[5], idle, and raises the
+ID revision to 0x03 on both parts as a metal-only ECO: release 1.2's layout at
+1.0 GHz and release 1.3's 1.2 GHz grade keep their base layers, and spare
+cells already placed carry the new logic. The section Release 1.4 gives what
+changed. Everything else below holds for release 1.4 unless that section says
+otherwise.
+
 Release 1.2 is release 1.1's layout with the pass signature patched in as a
 functional ECO. The layout and every view below come from that ECO (run 21),
 and every figure we measured on them names its run, power and static drop
 included. Release 1.1 stays reproducible from commit 3a42327. Release 1.3
 adds a 1.2 GHz grade of the same block, with the same pins and LEF, and
 the section The 1.2 GHz grade gives what differs for it.
+
+Release 1.4
+===========
+
+The node's power controller stops ``clk`` of a binner that has no frame in
+flight, and STATUS[5] tells it when it may. What software and the chip see:
+
+* STATUS[5] reads 1 when the block was idle at the ``clk`` edge of the
+  snapshot that the status copy shows: no record of a frame accepted whose
+  ``pair_last`` beat is outstanding, nothing waiting to scatter, stream or
+  leave on the pair link, no set pending and no clear of the count memory.
+  A configured block between frames reads 1, although it sits in an open
+  count pass waiting for the next frame's first record. The interface
+  specification gives the definition, the table of cases and the copy's
+  worst age. A record accepted on or after the snapshot's edge does not show
+  in that snapshot, so the controller must hold ``atom_valid`` low from
+  before the snapshot that it reads until ``clk`` is stopped.
+* ID reads 0xC1B0030C at 12 match units on both parts (revision 0x03).
+* Pins, pin order, outline, supply pins, cells and their places, and fill are
+  each part's release, shape for shape (sign-off's frozen check keeps base
+  layers, pins, pin order and outline). The LEF of both parts is byte for
+  byte ``views/posadas_clb.lef``.
+* Throughput, latency, the other registers and every port's function are
+  unchanged.
+
+``make metal-views`` and ``make metal-views-grade`` write the views of the
+two parts into ``build/metal/views`` and ``build/metal_1200/views``. The
+timing models are committed in ``views/metal`` (1.0 GHz) and
+``views/metal/1200`` (grade), and each part's sign-off compares them with
+what it has just built.
+
+Timing models
+-------------
+
+Only the ring's read path gained logic, so only the ring input group moves.
+Its worst setup arc now runs from ``ring_in`` through the new STATUS select to
+``ring_out[5]`` and is 57.1 ps slower at SS on the 1.0 GHz part and 87.4 ps
+on the grade, against a budget with about 4.9 ns to spare. Every group still
+passes at both corners (``make metal-check-model``,
+``make metal-check-model-grade``):
+
+========  ======================  ===================  ======================  ===================
+Group     SS setup (ps)           SS hold (ps)         FF setup (ps)           FF hold (ps)
+          1.2, 1.4 at 1.0 GHz     1.2, 1.4             1.2, 1.4                1.2, 1.4
+========  ======================  ===================  ======================  ===================
+atom in   +159.2, +159.2          +60.9, +60.9         +321.3, +321.3          +21.3, +21.3
+pair out  +173.0, +173.0          +70.3, +70.3         +300.5, +300.5          +34.2, +34.2
+bus in    +326.0, +326.0          +56.4, +56.4         +448.5, +448.5          +21.3, +21.3
+bus out   +298.5, +298.4          +65.8, +65.8         +430.3, +430.3          +31.8, +31.8
+ring in   +5,008.5, +4,951.4      +43.2, +43.9         +5,330.1, +5,303.6      +14.2, +14.5
+ring out  +5,471.3, +5,472.8      +80.1, +79.4         +5,588.2, +5,589.0      +36.8, +36.6
+scan      +173.3, +173.2          +70.2, +70.2         +323.6, +323.6          +29.0, +29.0
+========  ======================  ===================  ======================  ===================
+
+========  ======================  ===================  ======================  ===================
+Group     SS setup (ps)           SS hold (ps)         FF setup (ps)           FF hold (ps)
+          1.3, 1.4 grade          1.3, 1.4             1.3, 1.4                1.3, 1.4
+========  ======================  ===================  ======================  ===================
+atom in   +73.2, +73.1            +55.9, +55.9         +203.8, +203.7          +20.1, +20.1
+pair out  +56.9, +56.9            +60.5, +60.5         +170.3, +170.3          +24.9, +24.9
+bus in    +135.3, +135.3          +50.8, +50.8         +272.6, +272.6          +19.9, +19.9
+bus out   +146.2, +146.2          +74.9, +74.9         +274.7, +274.7          +33.9, +33.9
+ring in   +5,063.6, +4,976.2      +47.8, +47.9         +5,362.7, +5,318.9      +17.6, +17.6
+ring out  +5,522.2, +5,521.2      +74.1, +74.0         +5,611.4, +5,610.9      +32.5, +32.5
+scan      +73.5, +73.5            +42.1, +42.1         +177.0, +177.0          +15.3, +15.3
+========  ======================  ===================  ======================  ===================
+
+Scan
+----
+
+Both new flops of each part are scan flops in chains of their own clock, and
+every chain still inverts once for each flop it holds, as the shift
+simulation measured on both parts:
+
+===========  ==============================================  ==============================================
+Part         Snapshot flop                                   Status copy flop
+===========  ==============================================  ==============================================
+1.0 GHz      ``spare_c53_dff``, chain 3 after                ``spare_c52_dff``, chain 0 after
+             ``u_ring.grid_cells[7]``, 584 flops, true       ``u_ring.status_copy_signature``, 291 flops,
+                                                             inverted
+grade        ``spare_c50_dff``, chain 13 as before, 590      ``spare_c51_dff``, out of chain 11 (589 flops,
+             flops, true                                     inverted) into chain 0 after
+                                                             ``u_ring.apply_transfer[0]``, 291, inverted
+===========  ==============================================  ==============================================
+
+On the 1.0 GHz part the spares are plain ``DFFHQNx1`` flops, and each takes
+its scan input through its cluster's AO22, selected by ``scan_en`` and its
+inverse from the cluster's INVx2. That mux inverts nothing, so the flop's
+``QN`` inverts as a scan flop's does. The chain tables are written by the ECO
+(``build/metal/pnr/scan_chains.txt`` and ``build/metal_1200/pnr/``), and
+the 1.0 GHz part now has 17,356 flops in its chains, the grade 17,410.
+
+Spare cells
+-----------
+
+The clusters with spares in use are listed below. Every other cluster of
+both parts still holds all eight spare cells and its tie cell.
+
+=========  ====================================  ====================================
+Cluster    1.0 GHz part: used, left              Grade: used, left
+=========  ====================================  ====================================
+c38        nor2, inv, ao22; nand2, xor2, buf2,   none
+           buf4, dff
+c39        inv, ao22; nand2, nor2, xor2, buf2,   none
+           buf4, dff
+c44        none                                  nand2, nor2, xor2, ao22; inv, buf2,
+                                                 buf4, dff
+c49        none                                  nand2, nor2, inv, ao22; xor2, buf2,
+                                                 buf4, dff
+c50        nand2, nor2, xor2, ao22; inv, buf2,   nand2, inv, dff; nor2, xor2, ao22,
+           buf4, dff                             buf2, buf4
+c51        nand2, nor2, inv, ao22; xor2, buf2,   nor2, inv, ao22, dff; nand2, xor2,
+           buf4, dff                             buf2, buf4
+c52        nor2, inv, ao22, dff; nand2, xor2,    nor2, inv, ao22; nand2, xor2, buf2,
+           buf2, buf4                            buf4, dff
+c53        nand2, inv, ao22, dff; nor2, xor2,    none
+           buf2, buf4
+=========  ====================================  ====================================
+
+The 1.0 GHz part used 21 of its 448 spare cells and has 427 left (54 flops
+among them), and the grade used 18 and has 430 left (54 flops). Note that the
+cluster numbers of the two parts name different places: the grade's c44 is
+its count unit's cluster, and its grid row at 132 um runs from c45 to c55.
 
 Changes in release 1.2
 ======================
