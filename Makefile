@@ -581,11 +581,12 @@ signoff-releases:
 METAL_DRC_RUNS ?= build/signoff/$(TOP)_metal $(sort $(wildcard build/signoff/metal_drc_seed*))
 METAL_GRADE_DRC_RUNS ?= build/signoff/$(TOP)_metal_$(GRADE) $(sort $(wildcard build/signoff/metal_$(GRADE)_drc_seed*))
 metal-drc-windows:
-	python3 scripts/drc_windows.py --wires $(METAL)/pnr/metal_changes.txt $(METAL)/pnr/final.def \
+	python3 scripts/drc_windows.py --wires $(METAL)/pnr/metal_changes.txt --start $(ECO_PNR)/final.def $(METAL)/pnr/final.def \
 		$(METAL_DRC_RUNS) > $(METAL)/drc_windows.txt; \
 		status=$$?; grep -A1 '^windows with changed wires' $(METAL)/drc_windows.txt; exit $$status
 
 metal-drc-windows-grade:
-	python3 scripts/drc_windows.py --wires $(METAL_GRADE)/pnr/metal_changes.txt $(METAL_GRADE)/pnr/final.def \
+	python3 scripts/drc_windows.py --wires $(METAL_GRADE)/pnr/metal_changes.txt --start build/$(TOP)_$(GRADE)/pnr/final.def \
+		$(METAL_GRADE)/pnr/final.def \
 		$(METAL_GRADE_DRC_RUNS) > $(METAL_GRADE)/drc_windows.txt; \
 		status=$$?; grep -A1 '^windows with changed wires' $(METAL_GRADE)/drc_windows.txt; exit $$status

@@ -1642,7 +1642,9 @@ the new flops join, the two ``scan_en`` nets that reach the scan muxes (47 SE
 loads between them) and the ring reset synchronizer's output. On the grade
 they include four clock leaves, because the status copy spare moves from one
 leaf to another along with its chain. ``metal_changes.txt`` lists every
-changed net. ``make metal-drc-windows`` (and ``-grade``) lists each 10 um DRC
+net that the ECO routes. The router may also move the pin access of a net
+beside them (on the grade, the roots of the two gates' trees), so the DRC
+windows are taken from every wire that differs from the start. ``make metal-drc-windows`` (and ``-grade``) lists each 10 um DRC
 window that holds a changed wire, from the routed DEF, and fails while one of
 them is drawn neither by sign-off's own draw nor by a seed.
 

@@ -2,13 +2,15 @@
 
     python3 scripts/drc_windows.py DEF RUN_FOLDER... > runs/NN_drc_windows.txt
     python3 scripts/drc_windows.py --eco ECO_CHANGES.txt DEF RUN_FOLDER...
-    python3 scripts/drc_windows.py --wires METAL_CHANGES.txt DEF RUN_FOLDER...
+    python3 scripts/drc_windows.py --wires METAL_CHANGES.txt --start START.def DEF RUN_FOLDER...
 
 With --eco, the cells that an ECO added (its eco_changes.txt) and the spare
 cells are also counted by window, to tell how much of the change was drawn.
 With --wires, the windows that hold a wire of a net that a metal ECO routed
 again (the net lines of its metal_changes.txt) are listed, drawn or not, and
-the script fails while any of them is undrawn.
+the script fails while any of them is undrawn. The router may also move the
+wires of a net next to a changed one, so --start also counts the lines of
+every other net whose wiring differs from the start's.
 
 Each window's markers lie inside it, so the median marker gives its column and
 row on the die's 10 um grid. The logic cells of the DEF (fill and taps aside)
@@ -50,8 +52,9 @@ def cells_by_window(def_path, pitch_x, pitch_y, columns, rows, names=None):
         counts[(min(int(x / pitch_x), columns - 1), min(int(y / pitch_y), rows - 1))] += 1
     return counts
 
-def wire_windows(def_path, net_names, pitch_x, pitch_y, columns, rows):
-    """Windows crossed by the routed wires of the named nets, from the DEF's NETS section."""
+def wire_windows(def_path, net_names, pitch_x, pitch_y, columns, rows, moved):
+    """Windows crossed by the routed wires of the named nets, from the DEF's NETS section. Of a net in
+    'moved' only the given lines count."""
     windows = collections.defaultdict(set)
     inside = False
     net = None
@@ -70,6 +73,8 @@ def wire_windows(def_path, net_names, pitch_x, pitch_y, columns, rows):
         if net not in net_names:
             continue
         found.add(net)
+        if net in moved and line.rstrip('\n') not in moved[net]:
+            continue
         points = []
         for x, y in re.findall(r'\( (\*|-?\d+) (\*|-?\d+)(?: -?\d+)? \)', line):
             last = points[-1] if points else (None, None)
@@ -86,10 +91,31 @@ def wire_windows(def_path, net_names, pitch_x, pitch_y, columns, rows):
         sys.exit('no wiring in %s for %d changed nets, such as %s' % (def_path, len(missing), sorted(missing)[0]))
     return windows
 
+def net_texts(def_path):
+    """Each net's text in the DEF's NETS section, wiring included."""
+    texts = {}
+    inside = False
+    net = None
+    for line in open(def_path):
+        if line.startswith('NETS '):
+            inside = True
+            continue
+        if line.startswith('END NETS'):
+            break
+        if not inside:
+            continue
+        match = re.match(r'\s*- (\S+)', line)
+        if match:
+            net = match.group(1).replace('\\', '')
+            texts[net] = []
+        texts[net].append(line)
+    return {name: ''.join(lines) for name, lines in texts.items()}
+
 def main():
     arguments = sys.argv[1:]
     eco_names = None
     wire_nets = None
+    moved = {}
     if arguments[:1] == ['--wires']:
         wire_nets = set()
         for line in open(arguments[1]):
@@ -99,6 +125,17 @@ def main():
         if not wire_nets:
             sys.exit('no net line in ' + arguments[1])
         arguments = arguments[2:]
+        listed = len(wire_nets)
+        if arguments[:1] == ['--start']:
+            start, final = net_texts(arguments[1]), net_texts(arguments[2])
+            for name, text in final.items():
+                if name not in wire_nets and start.get(name) != text:
+                    old_lines = set(start.get(name, '').splitlines())
+                    moved[name] = {line for line in text.splitlines() if line not in old_lines}
+            wire_nets |= set(moved)
+            arguments = arguments[2:]
+        else:
+            sys.exit('--wires needs --start START.def')
     if arguments[:1] == ['--eco']:
         eco_names = set()
         for line in open(arguments[1]):
@@ -153,10 +190,11 @@ def main():
                   reverse=True)
     print('  with logic cells: ' + ' '.join('%d,%d (%d)' % (w[0], w[1], n) for n, w in left))
     if wire_nets is not None:
-        windows = wire_windows(def_path, wire_nets, pitch_x, pitch_y, columns, rows)
+        windows = wire_windows(def_path, wire_nets, pitch_x, pitch_y, columns, rows, moved)
         missed = sorted(set(windows) - seen)
-        print('windows with changed wires: %d of %d drawn (%d nets); not drawn: %s'
-              % (len(windows) - len(missed), len(windows), len(wire_nets), ' '.join('%d,%d' % w for w in missed) or 'none'))
+        print('windows with changed wires: %d of %d drawn (%d nets, %d of them changed beside the ECO\'s list); not drawn: %s'
+              % (len(windows) - len(missed), len(windows), len(wire_nets), len(wire_nets) - listed,
+                 ' '.join('%d,%d' % w for w in missed) or 'none'))
         print('  ' + ' '.join('%d,%d' % window for window in sorted(windows)))
         if missed:
             sys.exit('drc_windows.py: %d windows with changed wires were never drawn' % len(missed))
