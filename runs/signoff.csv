@@ -67,3 +67,49 @@ posadas_clb_eco,setup_slack_ns,0.106918
 posadas_clb_eco,synth_cells,48995
 posadas_clb_eco,timed_endpoints,72268
 posadas_clb_eco,wire_length_um,522035
+posadas_clb_metal,bench_count_records_per_kcycle,1000
+posadas_clb_metal,bench_credit_stall_cycles,99
+posadas_clb_metal,bench_cycles,27583
+posadas_clb_metal,bench_pair_tests_per_kcycle,11749
+posadas_clb_metal,bench_pair_tests_poisson_per_kcycle,5228
+posadas_clb_metal,bench_pair_tests_threshold0_per_kcycle,11845
+posadas_clb_metal,bench_records_per_kcycle,1000
+posadas_clb_metal,bench_scatter_records_per_kcycle,1001
+posadas_clb_metal,bench_scatter_stall_permille,77
+posadas_clb_metal,cell_area_um2,11407.2
+posadas_clb_metal,core_area_um2,31690
+posadas_clb_metal,die_area_um2,33291.7
+posadas_clb_metal,excepted_endpoints,794
+posadas_clb_metal,exceptions,10
+posadas_clb_metal,hold_slack_ns,0.009359
+posadas_clb_metal,logic_power_mw,21.9025
+posadas_clb_metal,max_delays_ns,1
+posadas_clb_metal,period_ns,1
+posadas_clb_metal,power_mw,78.1775
+posadas_clb_metal,setup_slack_ns,0.106918
+posadas_clb_metal,synth_cells,48593
+posadas_clb_metal,timed_endpoints,72272
+posadas_clb_metal,wire_length_um,522455
+posadas_clb_metal_1200,bench_count_records_per_kcycle,1000
+posadas_clb_metal_1200,bench_credit_stall_cycles,99
+posadas_clb_metal_1200,bench_cycles,28007
+posadas_clb_metal_1200,bench_pair_tests_per_kcycle,11749
+posadas_clb_metal_1200,bench_pair_tests_poisson_per_kcycle,5228
+posadas_clb_metal_1200,bench_pair_tests_threshold0_per_kcycle,11845
+posadas_clb_metal_1200,bench_records_per_kcycle,1000
+posadas_clb_metal_1200,bench_scatter_records_per_kcycle,1001
+posadas_clb_metal_1200,bench_scatter_stall_permille,77
+posadas_clb_metal_1200,cell_area_um2,11514.4
+posadas_clb_metal_1200,core_area_um2,31690
+posadas_clb_metal_1200,die_area_um2,33291.7
+posadas_clb_metal_1200,excepted_endpoints,796
+posadas_clb_metal_1200,exceptions,10
+posadas_clb_metal_1200,hold_slack_ns,0.008954
+posadas_clb_metal_1200,logic_power_mw,27.1585
+posadas_clb_metal_1200,max_delays_ns,0.833
+posadas_clb_metal_1200,period_ns,0.833
+posadas_clb_metal_1200,power_mw,94.3783
+posadas_clb_metal_1200,setup_slack_ns,0.05519
+posadas_clb_metal_1200,synth_cells,50389
+posadas_clb_metal_1200,timed_endpoints,72384
+posadas_clb_metal_1200,wire_length_um,508653
