@@ -718,7 +718,7 @@ rules and the first ECO layouts, which gave E1 to E8.
        record, where only the ``pass_active`` term of ``pass_waiting`` reads
        busy, so that term could be lost unseen.
      - A case with one record taken is added, and a mutant drops the term.
-     - bench test ``idle`` and mutant ``waiting_active``
+     - bench test ``idle`` and mutant ``waiting_closed``
    * - E3
      - medium
      - The grade's scan removal of the status-copy spare took out the hold
@@ -730,7 +730,8 @@ rules and the first ECO layouts, which gave E1 to E8.
      - A changed net could be left with a driver and no load, and the ECO
        would still route it.
      - The ECO stops on any changed net with a driver and no load.
-     - run 34, whose ECO log lists no such net
+     - ``make metal-map-bad``, whose second map leaves a new net without a
+       load and must be refused
    * - E5
      - low
      - The shift count and check-targets' mux rule read a spare as muxed
