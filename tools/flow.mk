@@ -232,16 +232,20 @@ $(1)/views/$(TOP).lef $(1)/views/$(TOP).v $(1)/views/$(TOP)_func.sdc $(1)/views/
 		|| { tail -40 $(1)/views/views_abstract.log; exit 1; }
 endef
 
-# The metal ECO must refuse a map that takes a spare already in use: the second line of the bad map
-# names the first line's XOR2 again.
+# The metal ECO must refuse two bad maps: one names the first line's XOR2 again, the other leaves a new
+# net with a driver and no load.
 .PHONY: metal-map-bad
+METAL_BAD_MAPS := metal_used_spare:spare_c50_xor2.input.A.is.already.in.use \
+	metal_unloaded:changed.nets.left.without.a.load:.status_idle_dangling
 metal-map-bad: build/metal/pnr/start.odb
-	@mkdir -p build/metal/map_bad
-	ln -sf ../pnr/start.odb build/metal/map_bad/start.odb
-	@if RESULTS=build/metal/map_bad METAL_MAP=tests/cases/metal_used_spare.map METAL_CHAINS=$(ECO_PNR)/scan_chains.txt \
-		SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
-		laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > build/metal/map_bad/route.log 2>&1; then \
-		echo "metal ECO took a map that uses spare_c50_xor2 twice"; exit 1; fi
-	@grep -q "spare_c50_xor2 input A is already in use" build/metal/map_bad/route.log \
-		|| { tail -5 build/metal/map_bad/route.log; echo "metal ECO failed on the bad map for another reason"; exit 1; }
-	@echo "metal ECO refuses a spare that is already in use, as it must"
+	@for case in $(METAL_BAD_MAPS); do \
+		map=$${case%%:*}; expected=$$(echo "$${case#*:}" | tr . ' '); folder=build/metal/map_bad/$$map; \
+		mkdir -p $$folder; ln -sf ../../pnr/start.odb $$folder/start.odb; \
+		if RESULTS=$$folder METAL_MAP=tests/cases/$$map.map METAL_CHAINS=$(ECO_PNR)/scan_chains.txt \
+			SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) THREADS=$(THREADS) \
+			laypnr -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > $$folder/route.log 2>&1; then \
+			echo "metal ECO took the bad map $$map"; exit 1; fi; \
+		grep -q "$$expected" $$folder/route.log \
+			|| { tail -5 $$folder/route.log; echo "metal ECO failed on $$map for another reason"; exit 1; }; \
+		echo "metal ECO refuses $$map: $$expected"; \
+	done
