@@ -113,5 +113,17 @@ metal-scan-mux-bad (with the snapshot mux's scan input moved to the tie,
 check-targets fails with "1 spares behind a scan mux, 1 elsewhere:
 spare_c53_dff").
 
-Not run here: bench, coverage, mutants, gatesim, power, ir and goals, which
-need release 1.4's testbench, and DRC beyond sign-off's own draw (run 35).
+Function, power and drop
+------------------------
+
+A second partial run, ``signoff run signoff/posadas_clb_metal.toml --only
+lock,design,bench,coverage,mutants,gatesim,power,ir,goals,record --record -j 4``
+(folder ``build/signoff/metal_function``), ran release 1.4's testbench: all 12 bench
+runs pass, with 100% of lines and branches covered, 27 of 30 and 20 of 20 of
+sign-off's mutants caught (the three survivors are release 1.2's, as listed in
+the README), and gatesim passes on the synthesized and final netlists. Logic
+power on the workload is 21.903 mW against the start's 21.902 mW
+(+0.001 mW), and the static drop is 0.56% (3.94 mV) of the rail. goals ended in error
+there only because that run had no slack or area figures, and record wrote
+the part's first rows into runs/signoff.csv. DRC beyond sign-off's own draw
+is run 35, and the whole sign-off is run 37.

@@ -117,5 +117,17 @@ Every project check of the grade passed on this layout: metal-check-targets-grad
 ``ring_clk`` 1.8 ps over 294 registers), metal-scan-shift-grade,
 metal-scan-en-delay-grade and metal-check-model-grade.
 
-Not run here: bench, coverage, mutants, gatesim, power, ir and goals, which
-need release 1.4's testbench, and DRC beyond sign-off's own draw (run 35).
+Function, power and drop
+------------------------
+
+A second partial run, ``signoff run signoff/posadas_clb_metal_1200.toml --only
+lock,design,bench,coverage,mutants,gatesim,power,ir,goals,record --record -j 4``
+(folder ``build/signoff/metal_1200_function``), ran release 1.4's testbench: all 12 bench
+runs pass, with 100% of lines and branches covered, 27 of 30 and 20 of 20 of
+sign-off's mutants caught (the three survivors are release 1.2's, as listed in
+the README), and gatesim passes on the synthesized and final netlists. Logic
+power on the workload is 27.159 mW against the start's 27.163 mW
+(-0.005 mW), and the static drop is 0.68% (4.73 mV) of the rail. goals ended in error
+there only because that run had no slack or area figures, and record wrote
+the part's first rows into runs/signoff.csv. DRC beyond sign-off's own draw
+is run 35, and the whole sign-off is run 37.

@@ -336,6 +336,39 @@ the standard-cell area without macros.
      - 11,407; 11,514 (grade)
      - 32_buffer_census.rst
 
+   * - 33 metal-only ECO of release 1.2 (release 1.4, 1.0 GHz), with partial sign-offs of every check
+     - a07d75d, 0fa8500
+     - GDS, 23 layout, logic and timing checks and 8 function checks pass, figures recorded
+     - +106.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 11,407
+     - 33_metal_eco.rst, 33_eco_map.png
+
+   * - 34 metal-only ECO of release 1.3's grade (release 1.4), with partial sign-offs of every check
+     - a07d75d, 0fa8500
+     - GDS, 23 layout, logic and timing checks and 8 function checks pass, figures recorded
+     - +55.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11,514
+     - 34_metal_eco_grade.rst, 34_eco_map.png
+
+   * - 36 mutants of release 1.4's idle logic and ID against the testbench
+     - d4d910d
+     - bench, 18 of 18 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - 36_metal_mutants.rst
+
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.
