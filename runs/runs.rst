@@ -358,6 +358,17 @@ the standard-cell area without macros.
      - 11,514
      - 34_metal_eco_grade.rst, 34_eco_map.png
 
+   * - 35 release 1.4, DRC draws of both parts over the windows of the rerouted wires
+     - a77dcbf
+     - DRC draws
+     -
+     -
+     -
+     -
+     - 0 beyond the stock classes
+     -
+     - 35_drc_seeds.rst, 35_drc_windows.txt, 35_drc_windows_1200.txt
+
    * - 36 mutants of release 1.4's idle logic and ID against the testbench
      - d4d910d
      - bench, 18 of 18 mutants caught
@@ -368,6 +379,17 @@ the standard-cell area without macros.
      -
      -
      - 36_metal_mutants.rst
+
+   * - 37 release sign-off of release 1.4, both parts, make signoff from a clean checkout
+     - a77dcbf
+     - GDS, SIGNOFF PASS under the release bars for both parts, project checks pass
+     - +106.9; +55.2 (grade)
+     - 0
+     - +9.4; +9.0 (grade)
+     - 0
+     - 0
+     - 11,407; 11,514 (grade)
+     - 37_release_signoff.rst, 37_signoff_excerpt.txt
 
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
