@@ -409,7 +409,7 @@ eco-mutants: $(ECO_SRC)/design.json
 	cp --parents -r doc constraints signoff/posadas_clb.limits.toml $(ECO_MUTANTS_SRC)/
 	python3 tests/eco_mutants/run_mutants.py --source $(ECO_MUTANTS_SRC) --work $(ECO)/mutants --jobs 4
 
-# Mutants of release 1.4's idle logic and ID against the testbench, outside CI (about 35 minutes on four jobs)
+# Mutants of release 1.4's idle logic and ID against the testbench, outside CI (20 minutes on four jobs in run 36)
 .PHONY: metal-mutants
 METAL_MUTANTS_SRC := build/metal/mutants_src
 metal-mutants: $(METAL_SRC)/design.json

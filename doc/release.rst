@@ -10,6 +10,74 @@ match units and sends the passing pairs on a two-lane pair link. A 256-bit
 force-return bus crosses it through two register stages, and a register ring
 on its own clock carries configuration and status.
 
+Release 1.4
+===========
+
+Release 1.4 adds STATUS[5], idle, and raises the ID revision to 0x03 on both
+parts, so ID reads 0xC1B0030C. The node's power controller reads STATUS[5]
+to stop ``clk`` of a binner that has no work in flight. Both parts keep their
+taped-out base layers: the change is a metal-only ECO on release 1.2's layout
+at 1.0 GHz and on release 1.3's 1.2 GHz grade, wired from spare cells that
+those layouts already hold.
+
+* The interface specification defines idle by the work that a clock stop at
+  the snapshot's edge would lose, gives the status copy's worst age (9
+  ``ring_clk`` plus 6 ``clk`` cycles) and a table of cases, and tells the
+  controller to hold ``atom_valid`` low from before the snapshot it reads
+  until ``clk`` is stopped. The testbench reads STATUS[5] in every case of
+  the table, stops ``clk`` for 100 cycles on an idle block and checks the
+  frame that follows, and the model predicts the bit.
+* The RTL, testbench and model change is ``eco/metal/status_idle.patch``,
+  applied to a copy of release 1.2's sources of its own (``FROM=metal``).
+  Release 1.2's patch is unchanged, and both starts rebuild byte for byte.
+* Each start is rebuilt and held to its released final DEF by sha256
+  (9a40dbc0... and a76af886...) before anything is wired. The map in
+  ``eco/metal`` names the spare cells and the start pins they connect. The
+  ECO ripped up and routed 48 nets on the 1.0 GHz part (21 spares in six
+  clusters) and 44 on the grade (18 spares in five clusters), with no cell
+  added, removed, moved or resized and the fill kept (runs 33 and 34).
+* Every new flop is a scan flop in a chain of its own clock. On the 1.0 GHz
+  part the plain spare flops take their scan input through their cluster's
+  AO22 and INV, and on the grade the status-copy spare moved from chain 11
+  to the ``ring_clk`` chain 0.
+* Setup at SS and hold at FF are unchanged at sign-off on both parts: +106.9
+  ps and +9.4 ps at 1.0 GHz, +55.2 ps and +9.0 ps on the grade. The new
+  paths have at least +436 ps of setup and +13.1 ps of hold in the flow.
+  Register skew stays at 55.5 ps (limit 60) and 30.2 ps (limit 50).
+* Logic power on the workload is 21.90 mW at 1.0 GHz, 0.001 mW above
+  release 1.2, and 27.16 mW on the grade, 0.005 mW below release 1.3
+  (runs 33 and 34).
+* The LEF of both parts is byte for byte ``views/posadas_clb.lef``. The
+  timing models in ``views/metal`` and ``views/metal/1200`` differ from the
+  starts' only in the ring input group, whose worst setup arc is 57.1 ps
+  and 87.4 ps slower against about 4.9 ns of margin.
+* Every DRC window that holds a rerouted wire was drawn on the 1.0 GHz part
+  (22 windows, by sign-off's own draw and seeds 6, 7, 9 and 11, run 35), with
+  no marker beyond the stock classes, and on the grade (24 windows, by
+  sign-off's own draw and 16 seeds), likewise.
+* The release sign-off, ``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a
+  clean checkout of commit a77dcbf with an empty build folder (run 37),
+  rebuilt both starts and both ECOs byte for byte (final DEFs d6529d1a... and
+  32ea0946...), and each part gave SIGNOFF PASS with 31 checks under the
+  release bars and passed every project check. It took 82 min 49 s for the
+  1.0 GHz part and 67 min 29 s for the grade.
+
+These stay open at release 1.4:
+
+* Sign-off's rtl check rests 80 points of ``u_count.crc_value`` on its
+  random runs on both parts, as in releases 1.2 and 1.3.
+* The exact ``clk`` edges of two rows of the idle case table (the one-record
+  count pass and the dropped pass) come from a simulation of the RTL, not
+  from a bench check, and two bench cases rely on the snapshot recurring
+  every six ``clk`` edges at the bench's clock ratio.
+* The memory figures, power and drop included, are estimates, because the
+  memories' views are typical only and their powers are assumed.
+* The hold buffers that run 32 counted stay as they are, since a metal-only
+  change can't remove them.
+* The DRC draws of release 1.4 cover every window that holds a changed wire,
+  not the whole die: 84 windows with logic cells on the 1.0 GHz part and 30
+  on the grade were not drawn (run 35).
+
 Release 1.3
 ===========
 
