@@ -14,7 +14,8 @@ Ports
 
 The top has the parameters ``MATCH_UNITS`` (12, from 6 to 12 allowed) and
 ``SCAN_CHAINS`` (30). All data ports are sampled and driven on the
-rising edge of their clock.
+rising edge of their clock. The periods below are the rated ones. Either clock
+may run slower than its rated period, at any ratio to the other.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +363,8 @@ Pair-test rate
 The match array makes ``MATCH_UNITS`` pair tests a cycle only when all groups
 are full. A home cell of k atoms takes ceil(k / ``MATCH_UNITS``) groups, and
 each group streams the whole half shell. Part-filled groups therefore cost time.
+Each group also takes a few cycles of its own, so small half shells lower the
+rate even when every group is full.
 With cells filled at a Poisson mean of 4 and 8 units, a group holds about 4
 atoms on average, and the array makes about 4 tests a cycle. The workload run
 prints that rate with no goal beside the full-group figure.
@@ -370,7 +373,8 @@ Register ring
 =============
 
 ``ring_out`` is a register on ``ring_clk``. At each ``ring_clk`` edge the node
-takes the flit on ``ring_in`` and drives the result on ``ring_out``.
+takes the flit on ``ring_in`` and drives the result on ``ring_out``. A read
+returns the register as it stood before that edge.
 
 .. list-table::
    :header-rows: 1
@@ -410,9 +414,10 @@ nodes, is executed by the third, and returns with done set after four
 Registers
 ---------
 
-Fields not listed read 0 and ignore writes. Writes to read-only registers and
-to unused addresses are ignored, and unused addresses read 0. Counters are 16
-bits and wrap.
+Fields not listed read 0 and ignore writes. A write to a read-only register
+or to an unused address changes nothing, but the request is still executed and
+returns with done set. Unused addresses read 0. Counters are 16 bits and
+wrap.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +504,9 @@ scatter pass still opens for a frame whose count pass has been accepted, and
 the frames already taken run to the end. The
 block is drained when no pass is in progress, no scattered frame waits to
 stream, the stream engine is idle and the last ``pair_last`` beat has been
-accepted. The next count pass opens at most 8 ``clk`` cycles after that beat. The set is then checked:
+accepted. The next count pass opens at most 8 ``clk`` cycles after that beat.
+A set that reaches a drained block is applied, and the count pass opens again,
+at most 8 ``clk`` cycles after the set reached the core. The set is then checked:
 
    n_x ≥ 3, n_y ≥ 3, n_z ≥ 2 and n_x · n_y · n_z ≤ 256
 
@@ -518,8 +525,11 @@ handshake refreshes the copy continuously, raising a new request as soon as the
 previous one has completed. The core copies all its status into the snapshot
 register on one ``clk`` edge, and the fields of one snapshot agree with each
 other. An event on the edge of a copy is in that snapshot or the next, and the
-order is free. After a ring reset the copy reads 0 until the first snapshot
-completes.
+order is free. FRAMES[15:0] counts a ``pair_last`` beat on the next ``clk``
+edge, so snapshots show it from the second edge after the beat, as STATUS[5]
+does. DROPS[15:0] counts a dropped record when it reaches the count unit,
+behind the input and hasher stages. After a ring reset the copy reads 0 until
+the first snapshot completes.
 
 Each direction of the handshake is seen after two synchronizer flops and acted
 on at the next edge, so it takes up to three cycles of the receiving clock. A
@@ -760,10 +770,13 @@ reset as in operation.
      - run on unchanged
    * - configuration
      - the active set becomes unconfigured and the pending set is cleared,
-       while the ring shadow and the transfer register survive
+       while the ring shadow and the transfer register survive. ACTIVE_GRID
+       and ACTIVE_THRESHOLD read 0 while the block is unconfigured
      - GRID, THRESHOLD and "apply wanted" return to 0, the active set is kept
    * - apply handshake
-     - a request still up from the ring is taken again after the reset
+     - a request still up from the ring is taken again after the reset. The
+       core's acknowledge falls at edge 3 with the rest of the core. The
+       two-flop synchronizers of both handshakes have no reset
      - a request withdrawn by the reset leads to the set being applied whole
        or not at all
    * - status

@@ -980,13 +980,15 @@ which sign-off reads as ``bench_records_per_kcycle`` and
      - Goal
    * - ``records_per_kcycle``
      - 1,000 × records accepted / (cycles from the first to the last accepted
-       record of each pass, less the bank-stall cycles counted in status),
-       summed over the passes
+       record of each pass, both counted, less the bank-stall cycles counted
+       in status), summed over the passes. A pass of N records with no stall
+       spans N cycles
      - at least 999
    * - ``pair_tests_per_kcycle``
      - 1,000 × pair tests of the frames after the first / cycles between the
-       ``pair_last`` beats of the first and the last frame, with each home
-       cell at ``MATCH_UNITS`` atoms
+       ``pair_last`` beats of the first and the last frame, with every cell of
+       the grid, import cells included, at ``MATCH_UNITS`` atoms on a
+       5 × 5 × 5 grid (4 × 4 × 5 above 8 units)
      - at least 950 × ``MATCH_UNITS`` (11,400 at 12)
    * - ``count_records_per_kcycle``, ``scatter_records_per_kcycle``
      - ``records_per_kcycle`` taken over the count passes and over the scatter
@@ -1009,7 +1011,8 @@ which sign-off reads as ``bench_records_per_kcycle`` and
 
 Pair tests are what the reference model counts, stationary atoms times
 streamed atoms summed over the groups. The pair-test goal measures the array's
-capacity, because all groups are full. Part-filled groups lower the Poisson
+capacity, because on that workload every cell holds ``MATCH_UNITS`` atoms and
+all groups are full. Part-filled groups lower the Poisson
 figure, as the interface specification describes.
 
 Verification
