@@ -104,8 +104,10 @@ $(VIEWS)/$(TOP).gds: $(PNR)/final.gds
 
 # Four-state reset simulation
 .PHONY: reset-x scan-shift
-RESET_X_FILES := $(if $(filter eco grade,$(FROM)),build/eco/reset_x.f,$(if $(filter metal,$(FROM)),build/metal/reset_x.f,tests/reset_x/files.f))
-reset-x: $(if $(filter eco grade,$(FROM)),$(ECO_SRC)/design.json) $(if $(filter metal,$(FROM)),$(METAL_SRC)/design.json)
+RESET_X_FILES := $(if $(filter eco grade,$(FROM)),build/eco/reset_x.f,$(if $(filter metal,$(FROM)),build/metal/reset_x.f,$(if \
+	$(filter bugfix bugfix_grade,$(FROM)),build/bugfix/reset_x.f,tests/reset_x/files.f)))
+reset-x: $(if $(filter eco grade,$(FROM)),$(ECO_SRC)/design.json) $(if $(filter metal,$(FROM)),$(METAL_SRC)/design.json) \
+	$(if $(filter bugfix bugfix_grade,$(FROM)),$(BUGFIX_SRC)/design.json)
 	poppy sim -f $(RESET_X_FILES) --top posadas_clb_reset_x_tb --seed 1
 
 # Scan shift simulation on the stitched netlist, with both clocks at the shift period
