@@ -14,6 +14,10 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # Its synthesis is the reference of the metal ECO's equivalence check, and its bench, coverage and mutants are CI's.
 METAL_SRC := build/metal/src
 METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+# FROM=bugfix reads release 1.5's sources: release 1.4's, with the patches in eco/bugfix/ on a copy of their
+# own, laid out anew on the same outline and pins. FROM=bugfix_grade lays them out at the grade's period.
+BUGFIX_SRC := build/bugfix/src
+BUGFIX_PATCHES := $(sort $(wildcard eco/bugfix/*.patch))
 design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 BASE_RTL := $(call design_list,d["files"])
 BASE_BENCH := $(call design_list,d["bench"]["files"])
@@ -38,6 +42,19 @@ else ifeq ($(FROM),metal_grade)
 BUILD := build/$(TOP)_metal_$(GRADE)
 RTL := $(addprefix $(METAL_SRC)/,$(BASE_RTL))
 SIGNOFF_CONFIG := signoff/$(TOP)_metal_$(GRADE).toml
+PIN_LIST ?= flow/pins.txt
+SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+else ifeq ($(FROM),bugfix)
+BUILD := build/$(TOP)_bugfix
+RTL := $(addprefix $(BUGFIX_SRC)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/$(TOP)_bugfix.toml
+PIN_LIST ?= flow/pins.txt
+else ifeq ($(FROM),bugfix_grade)
+BUILD := build/$(TOP)_bugfix_$(GRADE)
+RTL := $(addprefix $(BUGFIX_SRC)/,$(BASE_RTL))
+SIGNOFF_CONFIG := signoff/$(TOP)_bugfix_$(GRADE).toml
 PIN_LIST ?= flow/pins.txt
 SDC_FUNC := constraints/$(TOP)_$(GRADE)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_$(GRADE)_shift.sdc
@@ -80,7 +97,7 @@ LAYOUT_ENV = RESULTS=$(PNR) NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SH
 	$(if $(PIN_LIST),PIN_LIST=$(PIN_LIST)) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS))
 
 .DELETE_ON_ERROR:
-.PHONY: eco-src metal-src synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
+.PHONY: eco-src metal-src bugfix-src synth floorplan place cts route eco fix final views release-views picture equiv bench function early ci-flow \
 	check-layout check-targets scan-en-delay check-model check-model-bad signoff test FORCE
 
 synth: $(SYNTH_NETLIST)
@@ -191,6 +208,36 @@ $(RTL): $(METAL_SRC)/design.json ;
 $(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(METAL_SRC)/design.json
 endif
 
+# Release 1.5 sources, made the same way from release 1.4's copy
+bugfix_src_inputs = $(METAL_SRC)/design.json $(addprefix $(METAL_SRC)/,$(BASE_RTL) $(BASE_BENCH)) $(BUGFIX_PATCHES)
+bugfix_src_command = patch
+build/bugfix/bugfix_src.sha: $(METAL_SRC)/design.json
+
+$(BUGFIX_SRC)/design.json: build/bugfix/bugfix_src.sha
+	rm -rf $(BUGFIX_SRC)
+	mkdir -p $(BUGFIX_SRC)
+	cd $(METAL_SRC) && cp --parents design.json $(BASE_RTL) $(BASE_BENCH) tests/reset_x/files.f $(CURDIR)/$(BUGFIX_SRC)/
+	for patch in $(BUGFIX_PATCHES); do patch -s -p1 -d $(BUGFIX_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+		d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+		d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+		$(BUGFIX_SRC)/design.json $(BUGFIX_SRC) build/bugfix/design.json
+	sed 's|^rtl/|$(BUGFIX_SRC)/rtl/|' $(BUGFIX_SRC)/tests/reset_x/files.f > build/bugfix/reset_x.f
+
+bugfix-src: $(BUGFIX_SRC)/design.json
+ifneq ($(filter bugfix bugfix_grade,$(FROM)),)
+$(RTL): $(BUGFIX_SRC)/design.json ;
+$(SYNTH)/synth.sha $(EQ)/eq_ref.sha: $(BUGFIX_SRC)/design.json
+endif
+
+# The grade of release 1.5 is judged against its sources at the grade's period.
+BUGFIX_GRADE_DESIGN := build/bugfix/design_$(GRADE).json
+$(BUGFIX_GRADE_DESIGN): $(BUGFIX_SRC)/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		[c.update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])) for c in d["clocks"] if c["port"] == "clk"]; \
+		d["flow"]["sdc"] = [sys.argv[3]]; json.dump(d, open(sys.argv[4], "w"), indent=2)' \
+		build/bugfix/design.json $(GRADE_PERIOD_NS) constraints/$(TOP)_$(GRADE)_func.sdc $@
+
 # The grade's design description is the patched sources' with the core clock at its period.
 GRADE_DESIGN := build/grade_$(GRADE)/design.json
 $(GRADE_DESIGN): $(ECO_SRC)/design.json
@@ -217,7 +264,8 @@ equiv: $(EQ)/pass
 
 # The ECO's configuration reads the patched sources.
 SOURCES_READY := $(if $(filter eco,$(FROM)),$(ECO_SRC)/design.json)$(if $(filter grade,$(FROM)),$(GRADE_DESIGN))$(if \
-	$(filter metal,$(FROM)),$(METAL_SRC)/design.json)$(if $(filter metal_grade,$(FROM)),$(METAL_GRADE_DESIGN))
+	$(filter metal,$(FROM)),$(METAL_SRC)/design.json)$(if $(filter metal_grade,$(FROM)),$(METAL_GRADE_DESIGN))$(if \
+	$(filter bugfix,$(FROM)),$(BUGFIX_SRC)/design.json)$(if $(filter bugfix_grade,$(FROM)),$(BUGFIX_GRADE_DESIGN))
 
 bench: $(SOURCES_READY)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -282,7 +330,7 @@ runs/layout.png: $(PNR)/final.def flow/picture.tcl flow/settings.tcl
 	@ls -l $@
 
 # The grade's picture, from its own final layout
-GRADE_PNR := build/$(TOP)_$(GRADE)/pnr
+GRADE_PNR ?= build/$(TOP)_$(GRADE)/pnr
 grade-picture: runs/layout_$(GRADE).png
 runs/layout_$(GRADE).png: $(GRADE_PNR)/final.def flow/picture.tcl flow/settings.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(GRADE_PNR)/final.def IMAGE=$@ IMAGE_WIDTH=$(PICTURE_WIDTH) \
@@ -346,12 +394,12 @@ eco-check-model:
 
 # Whole sign-off of each part, then the project's own checks of what it does not measure
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may stay open. make signoff signs off
-# the two parts of release 1.4; signoff-releases signs off their starts, releases 1.2 and 1.3.
+# the two parts of release 1.5; signoff-releases signs off releases 1.2, 1.3 and 1.4.
 .PHONY: signoff-eco signoff-grade grade-views grade-release-views grade-picture
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=0; \
-	for part in metal metal-grade; do \
+	for part in bugfix bugfix-grade; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory signoff-$$part || failed=$$((failed + 1)); \
 		echo "signoff-$$part took $$(( $$(date +%s) - start )) s"; \
@@ -420,13 +468,25 @@ metal-mutants: $(METAL_SRC)/design.json
 	python3 tests/eco_mutants/run_mutants.py --source $(METAL_MUTANTS_SRC) --work build/metal/mutants \
 		--list tests/metal_mutants/mutants.txt --jobs 4 --cores 1
 
+# Mutants of release 1.5's mended logic against the testbench, outside CI
+.PHONY: bugfix-mutants
+BUGFIX_MUTANTS_SRC := build/bugfix/mutants_src
+bugfix-mutants: $(BUGFIX_SRC)/design.json
+	rm -rf $(BUGFIX_MUTANTS_SRC)
+	mkdir -p $(BUGFIX_MUTANTS_SRC)
+	cp -r $(BUGFIX_SRC)/. $(BUGFIX_MUTANTS_SRC)/
+	cp --parents -r doc constraints signoff/posadas_clb.limits.toml $(BUGFIX_MUTANTS_SRC)/
+	python3 tests/eco_mutants/run_mutants.py --source $(BUGFIX_MUTANTS_SRC) --work build/bugfix/mutants \
+		--list tests/bugfix_mutants/mutants.txt --jobs 4 --cores 1
+
 # Test
-# The bench, coverage and mutants run on release 1.4's sources. Steps after ci-flow need its placed design,
-# so they are counted as failed without a run when it fails. The 1.2 GHz grade's flow then runs through global
-# placement, with its placed checks and early sign-off.
+# The bench, coverage and mutants run on release 1.5's sources, and the flow of both parts through global
+# placement on the same sources. Steps after ci-flow need its placed design, so they are counted as failed
+# without a run when it fails.
 test:
 	@passed=0; failed=0; placed=1; \
-	for step in metal:function crc-distance eco:ci-flow eco:early eco:equiv eco:check-layout grade:ci-flow grade:early; do \
+	for step in bugfix:function crc-distance bugfix:ci-flow bugfix:early bugfix:equiv bugfix:check-layout \
+		bugfix_grade:ci-flow bugfix_grade:early; do \
 		from=$${step%%:*}; target=$${step#*:}; \
 		[ $$from = $$step ] && from=eco; \
 		[ $$target = ci-flow ] && placed=1; \
@@ -564,10 +624,10 @@ signoff-metal-grade: metal-eco-grade
 	done; \
 	[ $$failed = 0 ]
 
-# Releases 1.2 and 1.3, the starts of release 1.4, with their own sign-offs
+# Releases 1.2, 1.3 and 1.4, each with its own sign-off
 signoff-releases:
 	@failed=0; \
-	for part in eco grade; do \
+	for part in eco grade metal metal-grade; do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory signoff-$$part || failed=$$((failed + 1)); \
 		echo "signoff-$$part took $$(( $$(date +%s) - start )) s"; \
@@ -590,3 +650,61 @@ metal-drc-windows-grade:
 		$(METAL_GRADE)/pnr/final.def \
 		$(METAL_GRADE_DRC_RUNS) > $(METAL_GRADE)/drc_windows.txt; \
 		status=$$?; grep -A1 '^windows with changed wires' $(METAL_GRADE)/drc_windows.txt; exit $$status
+
+# Release 1.5
+# The mended sources are laid out anew for both parts by the full flow, on release 1.2's outline, pins and grid.
+# Sign-off holds the pins and outline to release 1.2's final layout, so that layout is built first.
+.PHONY: bugfix-layout bugfix-layout-grade bugfix-views bugfix-views-grade bugfix-release-views \
+	bugfix-release-views-grade bugfix-check-model-bad bugfix-picture signoff-bugfix signoff-bugfix-grade
+BUGFIX := build/$(TOP)_bugfix
+BUGFIX_GRADE := build/$(TOP)_bugfix_$(GRADE)
+
+bugfix-layout:
+	$(MAKE) --no-print-directory FROM=bugfix final
+
+bugfix-layout-grade:
+	$(MAKE) --no-print-directory FROM=bugfix_grade final
+
+bugfix-views:
+	$(MAKE) --no-print-directory FROM=bugfix views $(BUGFIX_SRC)/design.json
+
+bugfix-views-grade:
+	$(MAKE) --no-print-directory FROM=bugfix_grade views $(BUGFIX_GRADE_DESIGN)
+
+bugfix-release-views: bugfix-views
+	@mkdir -p views/bugfix
+	cp $(addprefix $(BUGFIX)/views/$(TOP)_,SS.lib FF.lib) views/bugfix/
+
+bugfix-release-views-grade: bugfix-views-grade
+	@mkdir -p views/bugfix/$(GRADE)
+	cp $(addprefix $(BUGFIX_GRADE)/views/$(TOP)_,SS.lib FF.lib) views/bugfix/$(GRADE)/
+
+bugfix-check-model-bad:
+	$(MAKE) --no-print-directory FROM=bugfix check-model-bad RELEASE_VIEWS=views/bugfix
+
+bugfix-picture:
+	$(MAKE) --no-print-directory FROM=bugfix picture
+	$(MAKE) --no-print-directory grade-picture GRADE_PNR=$(BUGFIX_GRADE)/pnr
+
+BUGFIX_SCRIPTS := bugfix:check-layout bugfix:check-targets bugfix:scan-shift bugfix:scan-en-delay bugfix:reset-x \
+	bugfix:check-model base:bugfix-check-model-bad base:crc-distance
+BUGFIX_GRADE_SCRIPTS := bugfix_grade:check-layout bugfix_grade:check-targets bugfix_grade:scan-shift \
+	bugfix_grade:scan-en-delay bugfix_grade:reset-x bugfix_grade:check-model
+
+define bugfix_signoff
+	$(MAKE) --no-print-directory functional-eco
+	$(MAKE) --no-print-directory $(1)
+	@failed=0; \
+	signoff run $(2) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	for step in $(3); do \
+		if $(MAKE) --no-print-directory FROM=$${step%%:*} $${step#*:}; then echo "PASS $$step"; \
+		else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed = 0 ]
+endef
+
+signoff-bugfix:
+	$(call bugfix_signoff,bugfix-views,signoff/$(TOP)_bugfix.toml,$(BUGFIX_SCRIPTS))
+
+signoff-bugfix-grade:
+	$(call bugfix_signoff,bugfix-views-grade,signoff/$(TOP)_bugfix_$(GRADE).toml,$(BUGFIX_GRADE_SCRIPTS))
