@@ -44,6 +44,34 @@ posadas_clb_1200,setup_slack_ns,0.055191
 posadas_clb_1200,synth_cells,50299
 posadas_clb_1200,timed_endpoints,72380
 posadas_clb_1200,wire_length_um,508365
+posadas_clb_bugfix,cell_area_um2,11486.9
+posadas_clb_bugfix,core_area_um2,31690
+posadas_clb_bugfix,die_area_um2,33291.7
+posadas_clb_bugfix,excepted_endpoints,796
+posadas_clb_bugfix,exceptions,10
+posadas_clb_bugfix,hold_slack_ns,0.010226
+posadas_clb_bugfix,logic_power_mw,22.3168
+posadas_clb_bugfix,max_delays_ns,1
+posadas_clb_bugfix,period_ns,1
+posadas_clb_bugfix,power_mw,78.5609
+posadas_clb_bugfix,setup_slack_ns,0.104888
+posadas_clb_bugfix,synth_cells,48801
+posadas_clb_bugfix,timed_endpoints,72308
+posadas_clb_bugfix,wire_length_um,495103
+posadas_clb_bugfix_1200,cell_area_um2,11513
+posadas_clb_bugfix_1200,core_area_um2,31690
+posadas_clb_bugfix_1200,die_area_um2,33291.7
+posadas_clb_bugfix_1200,excepted_endpoints,796
+posadas_clb_bugfix_1200,exceptions,10
+posadas_clb_bugfix_1200,hold_slack_ns,0.008732
+posadas_clb_bugfix_1200,logic_power_mw,27.2142
+posadas_clb_bugfix_1200,max_delays_ns,0.833
+posadas_clb_bugfix_1200,period_ns,0.833
+posadas_clb_bugfix_1200,power_mw,94.439
+posadas_clb_bugfix_1200,setup_slack_ns,0.042638
+posadas_clb_bugfix_1200,synth_cells,50376
+posadas_clb_bugfix_1200,timed_endpoints,72420
+posadas_clb_bugfix_1200,wire_length_um,517361
 posadas_clb_eco,bench_count_records_per_kcycle,1000
 posadas_clb_eco,bench_credit_stall_cycles,99
 posadas_clb_eco,bench_cycles,27583
