@@ -51,6 +51,7 @@ BUILD := build/$(TOP)_bugfix
 RTL := $(addprefix $(BUGFIX_SRC)/,$(BASE_RTL))
 SIGNOFF_CONFIG := signoff/$(TOP)_bugfix.toml
 PIN_LIST ?= flow/pins.txt
+GRADE_SETTINGS := flow/bugfix_1000.tcl
 else ifeq ($(FROM),bugfix_grade)
 BUILD := build/$(TOP)_bugfix_$(GRADE)
 RTL := $(addprefix $(BUGFIX_SRC)/,$(BASE_RTL))

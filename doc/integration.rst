@@ -9,12 +9,13 @@ straight through the block from west to east, so copies placed in a row abut
 bus to bus. What the block does at its ports is given in the interface
 specification, and how it is built in the Posadas-CLB specification.
 
-Release 1.4 is the current release. It adds STATUS[5], idle, and raises the
-ID revision to 0x03 on both parts as a metal-only ECO: release 1.2's layout at
-1.0 GHz and release 1.3's 1.2 GHz grade keep their base layers, and spare
-cells already placed carry the new logic. The section Release 1.4 gives what
-changed. Everything else below holds for release 1.4 unless that section says
-otherwise.
+Release 1.5 is the current release. It mends two function faults of release
+1.4 on both parts, which are new layouts of the mended sources on release
+1.2's outline, pins and grid. The section Release 1.5 gives what changed and
+the figures of the new layouts. The sections after it describe releases 1.2
+to 1.4. Their pins, abstract, ports and registers hold for release 1.5, while
+their layout figures (clock insertion, scan chains, spare places, drop) are
+those of the earlier layouts.
 
 Release 1.2 is release 1.1's layout with the pass signature patched in as a
 functional ECO. The layout and every view below come from that ECO (run 21),
@@ -22,6 +23,66 @@ and every figure we measured on them names its run, power and static drop
 included. Release 1.1 stays reproducible from commit 3a42327. Release 1.3
 adds a 1.2 GHz grade of the same block, with the same pins and LEF, and
 the section The 1.2 GHz grade gives what differs for it.
+
+Release 1.5
+===========
+
+Two faults of release 1.4 are mended, and nothing else changes at the ports
+or in the registers. ID still reads 0xC1B0030C.
+
+* A set that reaches the core now closes the input at once. The first record
+  accepted after the set reached the core belongs to a frame that uses it, as
+  the interface specification has always said. Release 1.4 could still take a
+  record one or two ``clk`` edges later and run that frame on the old set.
+* A frame whose last cell (n_x · n_y · n_z − 1) ends at an offset other than
+  the record count is flagged bad on every grid. Release 1.4 checked cell 255,
+  so on grids of fewer than 256 cells such a frame streamed.
+
+Software that wrote a new set while frames were arriving, or that relied on
+the bad-frame count for small grids, sees the specified behaviour now and
+needs no change.
+
+Both parts are new layouts from the full flow: ``make bugfix-layout`` at
+1.0 GHz and ``make bugfix-layout-grade`` for the grade. Pins, pin order,
+outline, supply pins and the M9 grid are release 1.2's, which sign-off's
+frozen check holds, and the LEF of both parts is byte for byte
+``views/posadas_clb.lef``. Cells, their places and the clock tree are new.
+``make bugfix-views`` and ``make bugfix-views-grade`` write the views into
+``build/posadas_clb_bugfix/views`` and ``build/posadas_clb_bugfix_1200/views``.
+The timing models are committed in ``views/bugfix`` and
+``views/bugfix/1200``.
+
+Every port group passes through the new models at both corners
+(``make FROM=bugfix check-model``, ``make FROM=bugfix_grade check-model``):
+
+========  ==========================  =====================  =====================  ===================
+Group     SS setup (ps)               SS hold (ps)           FF setup (ps)          FF hold (ps)
+          1.0 GHz, grade              1.0 GHz, grade         1.0 GHz, grade         1.0 GHz, grade
+========  ==========================  =====================  =====================  ===================
+atom in   +231.2, +59.0               +67.8, +50.2           +368.7, +190.4         +27.3, +20.6
+pair out  +181.0, +31.1               +66.3, +60.2           +306.2, +149.4         +29.7, +25.7
+bus in    +314.5, +137.5              +57.5, +70.3           +445.8, +275.9         +20.1, +23.3
+bus out   +310.0, +138.3              +68.9, +67.4           +435.9, +272.7         +30.6, +28.2
+ring in   +5,083.9, +4,989.9          +57.4, +43.1           +5,366.5, +5,308.0     +21.9, +13.2
+ring out  +5,514.8, +5,401.8          +81.1, +82.1           +5,608.2, +5,555.6     +36.0, +35.3
+scan      +185.8, +78.0               +52.7, +43.0           +326.5, +186.4         +21.2, +18.3
+========  ==========================  =====================  =====================  ===================
+
+On the 1.0 GHz part the model's ``clk`` insertion is 255.8 ps at SS (229.8
+to 281.9 ps) and 147.4 ps at FF, against the registers' skew of 36.9 ps at
+SS. The grade's pair output group has the least setup margin of any group on
+either part.
+
+Each part has 30 chains, chain 0 on ``ring_clk`` and 29 on ``clk``: 17,420
+scan flops at 1.0 GHz and 17,420 on the grade, with each part's 56 spare
+flops among them. The chain tables are written by the flow
+(``build/posadas_clb_bugfix/pnr/scan_chains.txt`` and the grade's), and the
+shift simulation passed through every chain of both parts.
+
+Both parts hold 56 spare clusters, each of NAND2, NOR2, XOR2, AO22, INV,
+BUF2, BUF4 and a scan flop (``SDFHx1``) with a tie cell, all unused. The
+flow places the clusters after global placement, and their places are in each
+part's DEF under the names ``spare_cNN_*``.
 
 Release 1.4
 ===========

@@ -44,20 +44,20 @@ posadas_clb_1200,setup_slack_ns,0.055191
 posadas_clb_1200,synth_cells,50299
 posadas_clb_1200,timed_endpoints,72380
 posadas_clb_1200,wire_length_um,508365
-posadas_clb_bugfix,cell_area_um2,11486.9
+posadas_clb_bugfix,cell_area_um2,11515.1
 posadas_clb_bugfix,core_area_um2,31690
 posadas_clb_bugfix,die_area_um2,33291.7
 posadas_clb_bugfix,excepted_endpoints,796
 posadas_clb_bugfix,exceptions,10
-posadas_clb_bugfix,hold_slack_ns,0.010226
-posadas_clb_bugfix,logic_power_mw,22.3168
+posadas_clb_bugfix,hold_slack_ns,0.008842
+posadas_clb_bugfix,logic_power_mw,21.9466
 posadas_clb_bugfix,max_delays_ns,1
 posadas_clb_bugfix,period_ns,1
-posadas_clb_bugfix,power_mw,78.5609
-posadas_clb_bugfix,setup_slack_ns,0.104888
+posadas_clb_bugfix,power_mw,78.1904
+posadas_clb_bugfix,setup_slack_ns,0.115333
 posadas_clb_bugfix,synth_cells,48801
-posadas_clb_bugfix,timed_endpoints,72308
-posadas_clb_bugfix,wire_length_um,495103
+posadas_clb_bugfix,timed_endpoints,72420
+posadas_clb_bugfix,wire_length_um,492483
 posadas_clb_bugfix_1200,cell_area_um2,11513
 posadas_clb_bugfix_1200,core_area_um2,31690
 posadas_clb_bugfix_1200,die_area_um2,33291.7
