@@ -760,3 +760,48 @@ rules and the first ECO layouts, which gave E1 to E8.
        ring reset while ``clk`` is stopped.
      - The rows are corrected from the RTL.
      - bench test ``idle``
+
+Faults of release 1.4
+=====================
+
+Two faults of release 1.4 broke rules of the interface specification
+(Configuration, and Errors and dropped records). Release 1.5 mends both. The
+mends change no architecture, so they had no review of their own beyond the
+bench tests and mutants below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 36 28 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - high
+     - A set reaches the core at edge c while the next count pass is open
+       with no record, and the first record of a frame is offered at c+1.
+       The hold read only ``apply_pending``, which rises at c, and
+       ``atom_ready`` is a flop behind it, so the record was taken and its
+       frame ran on the old set. A pass that opened at c-1 or c raised
+       ``atom_ready`` after c in the same way.
+     - The hold also reads ``apply_take``, the cycle before c, and the
+       input keeps ``atom_ready`` low for a pass that opens while held and
+       has taken no record.
+     - bench tests ``apply_open`` and ``apply_stream``, and mutants
+       ``hold_after_edge``, ``hold_take_only`` and ``ready_ungated``
+   * - F2
+     - high
+     - GRID 0x01020303 (18 cells), a frame whose scatter pass moves a record
+       out of cell 17 into cell 6 with the record count and the signature
+       unchanged. The fill compared cell 255's end offset, which on a smaller
+       grid always equals the record count, so the frame streamed with two
+       records in one slot.
+     - The ring keeps the grid's last cell beside the active set, and the
+       fill compares that cell's end offset with the record count.
+     - bench test ``last_offset`` on five grids under 256 cells and a
+       256-cell control, and mutants ``last_word_fixed``,
+       ``last_field_fixed``, ``last_cell_volume`` and
+       ``last_cell_release_14``
+

@@ -1651,6 +1651,73 @@ windows are taken from every wire that differs from the start. ``make metal-drc-
 window that holds a changed wire, from the routed DEF, and fails while one of
 them is drawn neither by sign-off's own draw nor by a seed.
 
+Release 1.5
+===========
+
+Release 1.5 mends two faults of release 1.4's sources on both parts. It adds no
+feature, and ID still reads 0xC1B0030C.
+
+Apply boundary
+--------------
+
+The core takes a set at edge c, where ``apply_pending``, the acknowledge and
+STATUS[2] rise. The count unit held an open count pass only from
+``apply_pending``, and ``atom_ready`` is a flop one stage behind it, so a
+record first offered at edge c+1 was still taken and started a frame on the
+old set. A pass that opened at edge c-1 or c raised ``atom_ready`` in the same
+way. The core already sees the synchronized request one cycle before edge c
+(``apply_take``), so the hold now reads ``apply_pending | apply_take``. The
+input withdraws an open pass with no record at edge c, and it keeps
+``atom_ready`` low for a pass that opens while the hold is up and has taken no
+record. A record accepted at edge c itself may still belong to the old set.
+The bench tests ``apply_open`` and ``apply_stream`` time the set's arrival
+from the ports and sweep the first record and the opening of the pass over
+the edges around c.
+
+With the block drained, the withdrawn pass returns the count unit to IDLE one
+edge after c, and the set is applied once ``pending_settled`` has caught up,
+so the count pass opens again within the specification's 8 cycles. The
+reopening after a ``pair_last`` beat and STATUS[5] do not change, since
+neither reads the hold.
+
+Last end offset
+---------------
+
+The range fill compared field 3 of word 63 (cell 255) with the record count.
+Cells above the grid are never written by the scatter pass and keep the count
+pass's total, so on a grid of fewer than 256 cells that check only repeated
+the record-count check. The ring now keeps the grid's last cell,
+n_x · n_y · n_z − 1, beside the active set (``cfg_last_cell``, 8 flops). It is
+taken from the product that the validity check already forms, so no second
+multiplier is needed, and it loads with the rest of the set. The fill compares
+the field of that cell in its word with the record count. The bench test
+``last_offset`` moves a record out of the last cell and into it between the
+passes, keeping the record count and the signature, on grids of 18 to 255
+cells and on a 256-cell grid.
+
+Sources and layout
+------------------
+
+The RTL change is ``eco/bugfix/rtl.patch`` and the testbench's is
+``eco/bugfix/testbench.patch``. Both are applied to a copy of release 1.4's
+sources (``FROM=bugfix``, ``build/bugfix/src``), which feeds the testbench,
+coverage and mutants in CI. Releases 1.2 to 1.4 still rebuild from their own
+copies.
+
+The last-cell check needs 8 flops, a 4-to-1 select of 16 bits and a 6-bit
+compare, which is more than the spare cells of a metal-only change can build
+by hand, and release 1.4's idle logic lives in spare cells under names that
+synthesis does not give, so the functional ECO's cone copy would build it a
+second time. Both parts are therefore laid out anew by the full flow, with
+the settings that build release 1.1 at 1.0 GHz (``FROM=bugfix``) and release 1.3's for the
+grade at 833 ps (``FROM=bugfix_grade``), on release 1.2's outline, pins and
+grid.
+Each sign-off configuration holds pins, pin order and outline to release 1.2's
+final layout and compares the abstract with ``views/posadas_clb.lef``. The
+timing models are the layouts' own, in ``views/bugfix`` and
+``views/bugfix/1200``. A new layout also brings a fresh set of 504 spare
+cells in 56 clusters.
+
 Open figures
 ============
 
