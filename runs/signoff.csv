@@ -44,6 +44,15 @@ posadas_clb_1200,setup_slack_ns,0.055191
 posadas_clb_1200,synth_cells,50299
 posadas_clb_1200,timed_endpoints,72380
 posadas_clb_1200,wire_length_um,508365
+posadas_clb_bugfix,bench_count_records_per_kcycle,1000
+posadas_clb_bugfix,bench_credit_stall_cycles,99
+posadas_clb_bugfix,bench_cycles,27583
+posadas_clb_bugfix,bench_pair_tests_per_kcycle,11749
+posadas_clb_bugfix,bench_pair_tests_poisson_per_kcycle,5228
+posadas_clb_bugfix,bench_pair_tests_threshold0_per_kcycle,11845
+posadas_clb_bugfix,bench_records_per_kcycle,1000
+posadas_clb_bugfix,bench_scatter_records_per_kcycle,1001
+posadas_clb_bugfix,bench_scatter_stall_permille,77
 posadas_clb_bugfix,cell_area_um2,11515.1
 posadas_clb_bugfix,core_area_um2,31690
 posadas_clb_bugfix,die_area_um2,33291.7
@@ -58,6 +67,15 @@ posadas_clb_bugfix,setup_slack_ns,0.115333
 posadas_clb_bugfix,synth_cells,48801
 posadas_clb_bugfix,timed_endpoints,72420
 posadas_clb_bugfix,wire_length_um,492483
+posadas_clb_bugfix_1200,bench_count_records_per_kcycle,1000
+posadas_clb_bugfix_1200,bench_credit_stall_cycles,99
+posadas_clb_bugfix_1200,bench_cycles,28007
+posadas_clb_bugfix_1200,bench_pair_tests_per_kcycle,11749
+posadas_clb_bugfix_1200,bench_pair_tests_poisson_per_kcycle,5228
+posadas_clb_bugfix_1200,bench_pair_tests_threshold0_per_kcycle,11845
+posadas_clb_bugfix_1200,bench_records_per_kcycle,1000
+posadas_clb_bugfix_1200,bench_scatter_records_per_kcycle,1001
+posadas_clb_bugfix_1200,bench_scatter_stall_permille,77
 posadas_clb_bugfix_1200,cell_area_um2,11513
 posadas_clb_bugfix_1200,core_area_um2,31690
 posadas_clb_bugfix_1200,die_area_um2,33291.7
