@@ -1565,25 +1565,25 @@ Each cluster holds one NAND2, NOR2, INV, XOR2, AO22, BUF2, BUF4 and flop, so
 the logic is spread over clusters near its loads. With ``n`` marking a
 register's ``QN``:
 
-=========  =====================================================  =============  =============
-Gate       Function                                               1.0 GHz        Grade
-=========  =====================================================  =============  =============
-XOR2       ``phase[0] ^ phase[1]``                                c50            c44
-NAND2      ``expect_scatter | pass_started``                      c50            c44
-NOR2       count pass waiting, with ``pass_active``               c50            c44
-AO22       IDLE, or PASS and waiting                              c50            c44
-NAND2      ``phase[3] | phase[2]``                                c51            c49
-AO22       and ``frame_active`` low (B inputs on the tie net)     c51            c49
-INV, NOR2  and ``phase[3:2]`` zero                                c51            c49
-NAND2, INV and ``apply_pending`` low: idle                        c53            c50
-flop       snapshot of idle, on a leaf of ``u_snapshot_gate``     c53            c50
-NOR2       ring reset low and snapshot: status copy's D           c52            c51
-flop       status copy, on a leaf of ``u_status_copy_gate``       c52            c51
-NOR2, INV  ``read`` and STATUS, and the copy                      c38            c52
-AO22       ``ring_out[5]`` D or the STATUS[5] term                c38            c52
-INV, AO22  ``ring_out[8]`` D or the ID select                     c39            c51
-AO22, INV  scan mux of each plain flop on ``scan_en``             c53, c52       none
-=========  =====================================================  =============  =============
+==========  =====================================================  =============  =============
+Gate        Function                                               1.0 GHz        Grade
+==========  =====================================================  =============  =============
+XOR2        ``phase[0] ^ phase[1]``                                c50            c44
+NAND2       ``expect_scatter | pass_started``                      c50            c44
+NOR2        count pass waiting, with ``pass_active``               c50            c44
+AO22        IDLE, or PASS and waiting                              c50            c44
+NAND2       ``phase[3] | phase[2]``                                c51            c49
+AO22        and ``frame_active`` low (B inputs on the tie net)     c51            c49
+INV, NOR2   and ``phase[3:2]`` zero                                c51            c49
+NAND2, INV  and ``apply_pending`` low: idle                        c53            c50
+flop        snapshot of idle, on a leaf of ``u_snapshot_gate``     c53            c50
+NOR2        ring reset low and snapshot: status copy's D           c52            c51
+flop        status copy, on a leaf of ``u_status_copy_gate``       c52            c51
+NOR2, INV   ``read`` and STATUS, and the copy                      c38            c52
+AO22        ``ring_out[5]`` D or the STATUS[5] term                c38            c52
+INV, AO22   ``ring_out[8]`` D or the ID select                     c39            c51
+AO22, INV   scan mux of each plain flop on ``scan_en``             c53, c52       none
+==========  =====================================================  =============  =============
 
 The 1.0 GHz part uses 21 spares in 6 clusters and the grade 18 in 5. The
 longest connection is 46 um on the 1.0 GHz part (the status copy to the read
