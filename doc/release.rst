@@ -10,6 +10,60 @@ match units and sends the passing pairs on a two-lane pair link. A 256-bit
 force-return bus crosses it through two register stages, and a register ring
 on its own clock carries configuration and status.
 
+Release 1.5
+===========
+
+Release 1.5 mends two function faults of release 1.4 on both parts and adds
+nothing else. ID still reads 0xC1B0030C.
+
+* A set that reaches the core now closes the input at once. Release 1.4 held
+  an open count pass only from the edge at which the set reached the core,
+  and ``atom_ready`` is a flop behind that hold, so a record offered one or
+  two edges later was taken and its frame ran on the old set. The hold now
+  starts a cycle earlier, when the core takes the set, and ``atom_ready``
+  stays low for a pass that opens while it is up.
+* A frame whose last cell (n_x · n_y · n_z − 1) ends at an offset other than
+  the record count is flagged bad on every grid. Release 1.4 compared cell
+  255, which on a smaller grid always matches.
+* The RTL change is ``eco/bugfix/rtl.patch`` and the testbench's
+  ``eco/bugfix/testbench.patch``, on a copy of release 1.4's sources
+  (``FROM=bugfix``). The bench tests ``apply_open``, ``apply_stream`` and
+  ``last_offset`` fail on release 1.4's RTL and pass on release 1.5's.
+* The last-cell compare is too large for the spare cells of a metal-only
+  change, so both parts are new layouts of the mended sources by the full
+  flow, on release 1.2's outline, pins and grid. The LEF of both parts is
+  byte for byte ``views/posadas_clb.lef``, and the timing models are new, in
+  ``views/bugfix`` and ``views/bugfix/1200``. Each part holds 56 fresh spare
+  clusters with scan flops.
+* Sign-off figures (runs 38 and 39): setup at SS +115.3 ps at 1.0 GHz and
+  +42.6 ps on the grade, whose worst path now runs from ``pair_ready`` to the
+  pair output register, against +106.9 and +55.2 ps in release 1.4. Hold at
+  FF +8.8 and +8.7 ps. Logic power 21.95 and 27.21 mW, register skew 36.9
+  and 25.3 ps, static drop 0.79% and 0.67% of VDD.
+* All 12 bench runs pass on the RTL and on the synthesized and final netlists
+  of both parts, with 100% of lines and branches covered, 27 of 30 and 20 of
+  20 of sign-off's mutants caught, and 7 of 7 of the project's mutants of the
+  mended lines (run 40). Throughput is unchanged at 1,000 records and 11,749
+  pair tests per kcycle.
+* The release sign-off, ``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a
+  clean checkout of commit d11e4ee with an empty build folder (run 42),
+  rebuilt the 1.0 GHz layout byte for byte (final DEF 90d37e8a...) and gave
+  SIGNOFF PASS with 30 checks under the release bars, lock not applicable
+  there, and every project check passed, in 80 min 26 s.
+  The grade's part of the same run had not ended at this commit.
+
+These stay open at release 1.5:
+
+* Sign-off's DRC draws cover part of each new layout (run 41), and a
+  full-die run of the deck was not made.
+* ID does not tell release 1.5 from release 1.4.
+* The bench checks ``atom_ready`` at edge c+1 in the open-pass case and
+  places edge c from the ports to within one ``ring_clk`` period, and the
+  8-cycle reopening after a set reaches a drained block is stated but not
+  measured by a bench test.
+* Sign-off's rtl check rests 82 and 83 points of ``u_count.crc_value`` on
+  its random runs, as in earlier releases.
+* The memory figures, power and drop included, are estimates.
 Release 1.4
 ===========
 

@@ -391,6 +391,50 @@ the standard-cell area without macros.
      - 11,407; 11,514 (grade)
      - 37_release_signoff.rst, 37_signoff_excerpt.txt
 
+   * - 38 release 1.5, both parts laid out anew from the mended sources, with partial sign-offs of every layout, logic and timing check
+     - 45eecc3, 23e7dee
+     - GDS, 25 checks pass on each part, figures recorded
+     - +115.3; +42.6 (grade)
+     - 0
+     - +8.8; +8.7 (grade)
+     - 0 (11 and 33 GCell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 11,515; 11,513 (grade)
+     - 38_bugfix_layouts.rst
+
+   * - 39 release 1.5, bench, coverage, mutants, gatesim, power and drop of both parts
+     - a859a7f
+     - 8 function and power checks pass on each part, figures recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - 39_bugfix_function.rst
+
+   * - 40 mutants of release 1.5's mended logic against the testbench
+     - a859a7f
+     - bench, 7 of 7 mutants caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - 40_bugfix_mutants.rst
+
+   * - 41 release 1.5, DRC draws of both parts beyond sign-off's own
+     - d11e4ee
+     - DRC draws
+     -
+     -
+     -
+     -
+     - 0 beyond the stock classes
+     -
+     - 41_drc_seeds.rst, 41_drc_windows.txt, 41_drc_windows_1200.txt
+
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.

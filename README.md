@@ -8,14 +8,15 @@ is within the programmed cutoff leave on a two-lane pair link. A 256-bit
 force-return bus crosses the block through two register stages, and a register
 ring on its own clock carries configuration and status. The block is a flat
 hard macro in ASAP7 with nine SRAM macros, and it comes in two parts: one at
-1.0 GHz and a 1.2 GHz grade, which is the same block laid out again with `clk`
-at 833 ps on the same outline and pins. Release 1.4 is current for both parts.
+1.0 GHz and a 1.2 GHz grade, which is the same block laid out with `clk` at
+833 ps on the same outline and pins. Release 1.5 is current for both parts.
 
 ![Layout of the routed block](runs/layout.png)
 
-The picture is the 1.0 GHz part's layout, and the grade's is
-`runs/layout_1200.png`. Release 1.4 changed only metal in both, which
-`runs/33_eco_map.png` and `runs/34_eco_map.png` mark.
+The picture is release 1.5's layout of the 1.0 GHz part, and the grade's is
+`runs/layout_1200.png`.
+
+**Release 1.5** mends two function faults of release 1.4 on both parts, with no new feature (ID still reads 0xC1B0030C). A set that reaches the core now closes the input at once, so the first record accepted after it always starts a frame on the new set. Release 1.4 could still take a record one or two `clk` edges later. A frame whose last cell (n_x · n_y · n_z − 1) ends at an offset other than the record count is now flagged bad on every grid. Release 1.4 compared cell 255, so on grids under 256 cells such a frame streamed. The RTL and testbench changes are patches in `eco/bugfix/` on a copy of release 1.4's sources (`FROM=bugfix`), and the bench tests `apply_open`, `apply_stream` and `last_offset` fail on release 1.4's RTL and pass on release 1.5's. The last-cell compare is too large for a metal-only change, so both parts are new layouts by the full flow on release 1.2's outline, pins and grid (`make bugfix-layout`, `make bugfix-layout-grade`, run 38), with the LEF byte for byte `views/posadas_clb.lef`, new timing models in `views/bugfix/` and fresh spare cells. The plan's section Release 1.5 and rows F1 and F2 of [doc/design_review.rst](doc/design_review.rst) give the design. The release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit d11e4ee with an empty build folder (run 42), gave SIGNOFF PASS with 30 checks under the release bars for the 1.0 GHz part and passed all its project checks. The grade's part of run 42 had not ended at this commit, so the grade is signed off by the partial runs 38 and 39 only. [signoff/pending](signoff/pending) is empty.
 
 **Release 1.4** adds STATUS[5], idle, for the node's power controller, which may stop `clk` of a binner that has no work in flight, and raises the ID revision to 0x03 (ID reads 0xC1B0030C). The interface specification defines idle by the work that a clock stop would lose and gives a case table, and the testbench reads STATUS[5] in every case (test `idle`). The change went onto both released layouts as a metal-only ECO: release 1.2's at 1.0 GHz (`make metal-eco`, run 33) and release 1.3's grade (`make metal-eco-grade`, run 34). Each start is rebuilt by make and held to its released final DEF by sha256, and spare cells already placed carry the new logic, with no cell added, removed, moved or resized and the fill kept. The plan and its review are in [doc/plan.rst](doc/plan.rst) (section Metal-only ECO (release 1.4)) and [doc/design_review.rst](doc/design_review.rst) (rows M1 to M3 and E1 to E8). The release sign-off of both parts, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit a77dcbf with an empty build folder (run 37), rebuilt both chains and both ECOs byte for byte, gave SIGNOFF PASS with 31 checks under the release bars for each part with the figures of runs 33 and 34, and passed every project check of both. [signoff/pending](signoff/pending) is empty.
 
@@ -25,65 +26,58 @@ The picture is the 1.0 GHz part's layout, and the grade's is
 
 ## Targets and measured results
 
-Every figure names its run. Release 1.4's figures come from runs 33 (1.0 GHz)
-and 34 (grade), the metal ECO of each part with partial sign-offs that
-together ran every check, recorded at commit 7614ec6. Run 37, the release
-sign-off of both parts from a clean checkout of commit a77dcbf, rebuilt both
-final layouts byte for byte and gave the same figures in every check it ran. DRC
-draws beyond sign-off's own are run 35 at commit a77dcbf. Where the ECO could
-move a figure, the start's (release 1.2 or 1.3) stands beside it.
+Every figure names its run. Release 1.5's figures come from runs 38 (layout,
+logic and timing checks of both parts) and 39 (function, power and drop),
+partial sign-offs that together ran every check and recorded the figures.
+Run 42, the release sign-off from a clean checkout of commit d11e4ee, rebuilt the 1.0 GHz layout byte for byte and gave the same figures in every check. The grade's part of run 42 had not ended at this commit. Release 1.4's figures (runs 33 and 34) stand beside
+where they moved.
 
-| target | specification | 1.0 GHz, release 1.4 | 1.2 GHz grade, release 1.4 |
+| target | specification | 1.0 GHz, release 1.5 | 1.2 GHz grade, release 1.5 |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty; the grade at 1.2 GHz (833 ps) | setup slack +106.9 ps (func SS; 1.2: +106.9); goal at least +101.9 ps (run 33, sign-off slack) | setup slack +55.2 ps (func SS; 1.3: +55.2); goal at least +50.2 ps (run 34, sign-off slack) |
-| hold | met at FF, 10 ps uncertainty | +9.4 ps (func and shift, FF; 1.2: +9.4); goal at least +8 ps (run 33) | +9.0 ps (func and shift, FF; 1.3: +9.0); goal at least +8 ps (run 34) |
-| new paths | the idle term single-cycle on `clk`, the copy a crossing bounded by one core period | idle term +553.8 ps at SS, snapshot to copy +846.3 ps under 1 ns, hold at least +13.9 ps at FF (run 33, the flow's extraction) | idle term +436.4 ps at SS, snapshot to copy +698.7 ps under 833 ps, hold at least +13.1 ps at FF (run 34, the flow's extraction) |
-| ring clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in both modes; crossings, the new snapshot to copy among them, bounded by one core period (run 33, sign-off slack and crossings) | met in both modes; crossings bounded by one core period, 833 ps (run 34, sign-off slack and crossings) |
-| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF (run 33, sign-off slack) | both timed at SS, TT and FF (run 34, sign-off slack) |
-| scan and clock gating | full scan, gating throughout | 17,356 flops in 30 chains: 17,354 scan flops and the two new spare flops behind their scan muxes; 371 clock gates; shift simulation through every chain passes (run 33, metal-check-targets and metal-scan-shift) | 17,410 scan flops in 30 chains, the new flops among them in chains 13 and 0; shift simulation through every chain passes (run 34) |
-| port budgets | atom 450 ps, pair 500 ps, bus 400 ps in and out, ring 4.0 ns | through the SS and FF timing models every port group has positive setup and hold slack (worst +159.2 ps setup at SS, +14.5 ps hold at FF); only the ring input group moved (run 33, metal-check-model) | every port group positive at 833 ps (worst +56.9 ps setup at SS, +15.3 ps hold at FF) (run 34, metal-check-model-grade) |
-| outline and pins | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze; pins fixed at release | die 230.904 x 144.180 um; base layers, pins, pin order and outline those of release 1.2 (frozen check), LEF byte for byte `views/posadas_clb.lef` (run 33, frozen and rebuilt) | base layers, pins, pin order and outline those of release 1.3 (frozen), LEF byte for byte `views/posadas_clb.lef` (run 34, frozen and rebuilt) |
-| layers | signals M1 to M7, power on M8 and M9 | signal wires on M2 to M7 only, no net above M7 (run 33, sign-off routing and metal-check-targets) | the same (run 34) |
-| Vt mix | SLVT at most 35% of cells | 3.6% SLVT (2,619 of 72,894 cells), unchanged (run 33, metal-check-targets) | 2.9% SLVT of 73,039 cells, unchanged (run 34) |
-| static IR drop | at most 3% per rail; the block's own goal 1% | 0.56% (3.94 mV), estimate (run 33, sign-off ir) | 0.68% (4.73 mV), estimate (run 34, sign-off ir) |
-| size | about 50,000 cells, nine SRAM macros | 72,894 placed cells, unchanged; 48,492 logic cells in the synthesis of release 1.4's sources (run 33, sign-off size) | 73,039 placed cells, unchanged; 50,298 logic cells synthesized at 833 ps (run 34) |
-| input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 (run 33, bench workload) | 1,000 (run 34) |
-| pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 (run 33, bench workload) | 11,749 (run 34) |
-| function | bit-exact against the reference model; STATUS[5] as the interface specification's table gives it, ID 0xC1B0030C | 12 bench runs pass on the RTL, the synthesized and the routed netlists, the idle test among them (run 33, bench and gatesim) | the same on the grade's netlists (run 34) |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 18 of 18 of the project's mutants of the idle logic and ID (run 33, coverage and mutants; run 36, `make metal-mutants`) | 100% of lines and branches; 27 of 30 and 20 of 20 (run 34) |
-| DRC and LVS | no error beyond a stock block's; every window with a rerouted wire drawn | DRC 0 markers beyond the stock classes; all 22 windows that hold a rerouted wire drawn by sign-off's own draw and seeds 6, 7, 9 and 11; LVS clean (run 33, drc and lvs; run 35) | DRC 0 markers beyond the stock classes; all 24 windows that hold a changed wire drawn by sign-off's own draw and 16 seeds (3, 4, 8, 10, 13 to 24); LVS clean (run 34, drc and lvs; run 35) |
-| equivalence | routed netlist equal to the RTL | equiv proved against the synthesis of release 1.4's sources; rtl proved all points but 80 of 53,194 (`u_count.crc_value`), which rest on sign-off's 64 random runs of 20,000 cycles (run 33, sign-off equiv and rtl) | equiv proved; rtl all but 80 of 53,247, on random runs (run 34) |
-| ECO | metal only: no cell added, removed, moved or resized, fill kept | 0 added, 0 removed, 0 moved, 0 resized; 48 nets routed again; 21 spare cells used, 427 left (run 33, frozen) | 0, 0, 0, 0; 44 nets routed again and the pin access of 2 more moved (46 at sign-off); 18 spares used, 430 left (run 34, frozen) |
-| logic power | at most 0.1 mW above the start's: 22.00 mW and 27.26 mW | 21.90 mW (1.2: 21.90) (run 33, power) | 27.16 mW (1.3: 27.16) (run 34, power) |
-| register clock skew | at SS, at most 60 ps at 1.0 GHz and 50 ps for the grade | 55.5 ps over 17,071 registers (run 33, metal-check-targets) | 30.2 ps over 17,125 registers (run 34, metal-check-targets-grade) |
-| hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make metal-views`; LEF equal to `views/posadas_clb.lef` and both models committed in `views/metal/`, all equal to the rebuilt ones (run 33, sign-off rebuilt) | built by `make metal-views-grade`; models in `views/metal/1200/` (run 34, sign-off rebuilt) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty; the grade at 1.2 GHz (833 ps) | setup slack +115.3 ps (func SS; 1.4: +106.9) (run 38, sign-off slack) | setup slack +42.6 ps (func SS, `pair_ready` to `u_pair_out.out_last`; 1.4: +55.2) (run 38, sign-off slack) |
+| hold | met at FF, 10 ps uncertainty | +8.8 ps (func and shift, FF; 1.4: +9.4) (run 38) | +8.7 ps (func and shift, FF; 1.4: +9.0) (run 38) |
+| ring clock | 100 MHz, asynchronous, 300 ps setup uncertainty | met in both modes; crossings bounded by one core period (run 38, sign-off slack and crossings) | met in both modes; crossings bounded by one core period, 833 ps (run 38) |
+| modes | functional and scan shift at 100 MHz | both timed at SS, TT and FF (run 38, sign-off slack) | both timed at SS, TT and FF (run 38) |
+| scan and clock gating | full scan, gating throughout | 17,420 scan flops in 30 chains, the 56 spare flops among them; 371 clock gates; shift simulation through every chain passes (run 38, check-targets and scan-shift) | the same counts (run 38) |
+| port budgets | atom 450 ps, pair 500 ps, bus 400 ps in and out, ring 4.0 ns | through the SS and FF timing models every port group has positive setup and hold slack (worst +181.0 ps setup at SS in the pair output group, +20.1 ps hold at FF) (run 38, check-model) | every group positive at 833 ps (worst +31.1 ps setup at SS in the pair output group, +13.2 ps hold at FF) (run 38, check-model) |
+| outline and pins | rectangle 1.6:1 at 46% starting utilization, fixed at RTL freeze; pins fixed at release | die 230.904 x 144.180 um; pins, pin order and outline those of release 1.2 (frozen, 0 changes); LEF byte for byte `views/posadas_clb.lef` (run 38, frozen and rebuilt) | the same (run 38) |
+| layers | signals M1 to M7, power on M8 and M9 | signal wires on M2 to M7 only, no net above M7 (run 38, sign-off routing and check-targets) | the same (run 38) |
+| Vt mix | SLVT at most 35% of cells | 3.5% SLVT of 74,443 cells (run 38, check-targets) | 1.4% SLVT of 72,286 cells (run 38) |
+| static IR drop | at most 3% per rail; the block's own goal 1% | 0.79% VDD (5.52 mV), 0.42% VSS, estimate (run 38, sign-off ir) | 0.67% VDD (4.72 mV), 0.57% VSS, estimate (run 38) |
+| size | about 50,000 cells, nine SRAM macros | 48,682 logic cells synthesized, 74,443 placed cells (run 38, sign-off size) | 50,263 logic cells synthesized at 833 ps, 72,286 placed (run 38) |
+| input throughput | one record a cycle, less bank stalls (at least 999 per kcycle) | 1,000 (run 39, bench workload) | 1,000 (run 39) |
+| pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 (run 39, bench workload) | 11,749 (run 39) |
+| function | bit-exact against the reference model; the configuration and bad-frame rules of the interface specification | 12 bench runs pass on the RTL, among them `apply_open`, `apply_stream` and `last_offset`; every run also passes on the synthesized and the final netlists (run 39, bench and gatesim) | the same on the grade's netlists (run 39) |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 7 of 7 of the project's mutants of the mended logic (run 39, coverage and mutants; run 40, `make bugfix-mutants`) | 100% of lines and branches; 27 of 30 and 20 of 20 (run 39) |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on sign-off's 72 windows; LVS clean (run 38, drc and lvs) | DRC 0 beyond the stock classes on sign-off's draw and seeds 1 and 2; LVS clean (run 38; run 41) |
+| equivalence | routed netlist equal to the RTL | equiv proved against the synthesis of release 1.5's sources; rtl proved all points but 82 of 53,272 (`u_count.crc_value`), which rest on sign-off's 64 random runs of 20,000 cycles (run 38, sign-off equiv and rtl) | equiv proved; rtl all but 83 of 53,272, on random runs (run 38) |
+| logic power | the project's bar: within 5% of release 1.4's 21.90 mW and 27.16 mW | 21.95 mW (1.4: 21.90) (run 38, power) | 27.21 mW (1.4: 27.16) (run 38, power) |
+| register clock skew | at SS, at most 60 ps at 1.0 GHz and 50 ps for the grade | 36.9 ps over 17,135 registers (1.4: 55.5) (run 38, check-targets) | 25.3 ps over 17,135 registers (1.4: 30.2) (run 38) |
+| hand-off views | GDS, LEF, SS and FF timing models, netlist, SPEF, SDC | built by `make bugfix-views`; LEF equal to `views/posadas_clb.lef` and both models committed in `views/bugfix/`, all equal to the rebuilt ones (run 38, sign-off rebuilt) | built by `make bugfix-views-grade`; models in `views/bugfix/1200/` (run 38) |
 
-Releases 1.2 and 1.3 keep the figures of their own records (runs 22, 29 and
-31), which the release note lists.
+Earlier releases keep the figures of their own records (runs 22, 29, 31, 33,
+34 and 37), which the release note lists.
 
-Release 1.4 left power where it was: 78.18 mW on the workload at TT on the
-1.0 GHz part (run 33) and 94.38 mW on the grade (run 34). The breakdown below
-is release 1.2's and 1.3's, which the metal ECO changed by less than
-0.01 mW. Power on the workload is 78.2 mW at TT (run 22), of which 56.3 mW is the
-memories' share as sign-off computes it from their Liberty views and the
-assumed macro powers, so power and drop are estimates. Logic power is
-21.90 mW, against 21.30 mW in release 1.1: 5.18 mW in the clock network,
-10.45 mW in the flops and 6.28 mW in the other cells. The SRAM views are
+Power on the workload at TT is 78.19 mW on the 1.0 GHz part and 94.44 mW on
+the grade (run 38), of which 56.24 mW and 67.22 mW are the memories' share as
+sign-off computes it from their Liberty views and the assumed macro powers,
+so power and drop are estimates. Logic power is 21.95 mW at 1.0 GHz: 5.35 mW
+in the clock network, 10.50 mW in the flops and 6.10 mW in the other cells.
+The grade's 27.21 mW splits into 7.25, 12.39 and 7.58 mW. The SRAM views are
 typical only and derated by 10%, so paths through the memories are estimates
-too. The grade draws 94.38 mW at TT at 833 ps (run 29), with 67.22 mW in the
-memories at 3.6 mW a bank and 4.8 mW for the count memory, and 27.16 mW of
-logic: 7.21 mW in the clock network, 12.38 mW in the flops and 7.57 mW in the
-other cells. Its leakage at TT is 0.088 mW in LVT cells, 0.032 mW in SLVT
-cells and 1.16 mW in the memories, against 0.086, 0.030 and 1.16 mW in
-release 1.2.
+too.
 
 ## Hand-off views
 
-`make views` writes every view into `build/posadas_clb/views/` from the final
-layout, and `make release-views` copies the three committed ones into
-`views/`. `make grade-views` writes the grade's views into
-`build/posadas_clb_1200/views/`, and `views/1200/` holds its two timing
-models. The integration notes describe each view and how to use it.
+`make bugfix-views` writes every view of the 1.0 GHz part into
+`build/posadas_clb_bugfix/views/` from its final layout, and
+`make bugfix-release-views` copies its two timing models into
+`views/bugfix/`. `make bugfix-views-grade` and
+`make bugfix-release-views-grade` do the same for the grade, into
+`build/posadas_clb_bugfix_1200/views/` and `views/bugfix/1200/`. The LEF of
+both parts is `views/posadas_clb.lef`, which each part's sign-off compares
+with the one it builds. The integration notes describe each view and how to
+use it.
 
 | view | file | committed |
 |---|---|---|
@@ -95,6 +89,28 @@ models. The integration notes describe each view and how to use it.
 | constraints, func and shift | `posadas_clb_func.sdc`, `posadas_clb_shift.sdc` | no |
 
 ## Closed and open
+
+Closed in release 1.5:
+
+- a set that reaches the core closes the input at once: the count pass is
+  held from the cycle in which the core takes the set, and `atom_ready`
+  stays low for a pass that opens while held (bench tests `apply_open` and
+  `apply_stream`, which sweep the set's arrival over the edges around the
+  first record and around the opening of the pass);
+- the range fill compares the end offset of the grid's last cell with the
+  record count on every grid (bench test `last_offset`, on five grids under
+  256 cells and a 256-cell control);
+- both tests and the reference model's check fail on release 1.4's RTL, and
+  the seven project mutants of the mended lines are caught (run 40);
+- both parts laid out anew on release 1.2's outline, pins and grid, each
+  with its own sign-off configuration, the LEF unchanged and 56 spare
+  clusters with scan flops (run 38);
+- the interface specification and the plan state the nine points that a
+  testbench had to guess: read timing on the ring, requests to read-only and
+  unused addresses, the active registers and the handshakes across a core
+  reset, the reopening after a set reaches a drained block, when FRAMES and
+  DROPS count, clock ratios, and how the throughput figures are counted and
+  on what workload.
 
 Closed in release 1.4:
 
@@ -155,16 +171,30 @@ bit for bit, and the hand-off views built by make and compared by sign-off.
 
 Open or unchecked, with the reason:
 
-- On the grade the router moved the pin-access wiring of two nets that the
-  ECO did not list, the root nets of the snapshot and status-copy gates'
-  trees (by less than 0.2 um, beside the new leaves). It is a metal change
-  like the rest, and its windows are among those checked, but the ECO did
-  not route only the nets it changed (run 34).
-- Sign-off's DRC draws 72 windows a run. The draws of run 35 cover every
-  window that holds a changed wire, but not every window of the die: 84
-  windows with logic cells (11.6% of them) on the 1.0 GHz part and 30 (1.4%)
-  on the grade were not drawn for release 1.4, and a full-die run of the
-  deck was not made. No wire that the ECO changed lies in them.
+- Sign-off's DRC draws 72 of the die's 360 windows a run. Release 1.5's
+  layouts are new, so no earlier draw covers them. The draws of run 41 (sign-off's own and seeds 1 and 2 of each part) cover 154 and 158 of the 360 windows, which hold 68.6% and 70.9% of the logic cells, all with no marker beyond the stock classes. A full-die
+  run of the deck was not made.
+- ID still reads 0xC1B0030C, so software can't tell release 1.5 from
+  release 1.4 by the ID register. The mends add no feature, and a new
+  revision would change the register table.
+- `apply_open` checks `atom_ready` at edge c+1 only. A record taken later
+  while the set is pending is still caught, because the frame after c must
+  run on the new set. The bench places c from the ports alone, and the ring
+  reads confirm it only to within one `ring_clk` period. The exact edge was
+  compared with the RTL's `apply_pending` in a simulation with an internal
+  probe, which agreed in all 14 timed applies but is not part of the bench.
+- `apply_stream` measures where the next count pass opens once, on a
+  calibration frame (78 edges after the scatter pass's `atom_last`), and
+  places c from that figure in every case. It checks the specification's 8
+  cycles from the `pair_last` beat (5 measured). The 8 cycles from a set
+  that reaches a drained block, which the interface specification now
+  states, are not measured by a bench test.
+- A frame with a record moved into the last cell is flagged by release 1.4
+  too, since its decreasing-offset check runs on into the cells above the
+  grid, so those cases of `last_offset` guard only the mended RTL.
+- The grade keeps 12.6 ps less setup margin than release 1.4: its worst path
+  runs from `pair_ready` to `u_pair_out.out_last` at +42.6 ps (run 38), and
+  the pair output group reads +31.1 ps through the SS model.
 - Two rows of the idle case table give exact `clk` edges (a count pass of one
   record, a dropped pass) from a simulation of the RTL, not from a bench
   check, and two bench cases (the one-record pass and the six applies) rely
@@ -173,47 +203,29 @@ Open or unchecked, with the reason:
   rather than failing.
 - The status copy's worst age (9 `ring_clk` plus 6 `clk` cycles) is derived
   from the RTL, and no run measured a read at that age.
-- Run 32's hold buffers stay: 23,883 buffers on the 1.0 GHz part and 22,906
-  on the grade, most of them hold buffers on scan links, caused by the flow's
-  10 ps hold margin on links between different clock nets. A metal-only
-  release can't remove them, and the hold repair in shift mode sees only the
-  ungated flops.
-- Sign-off's rtl check rests 80 of the grade's 53,243 points
+- Sign-off's rtl check rests 82 points at 1.0 GHz and 83 on the grade
   (`u_count.crc_value`) on its 64 random runs of 20,000 cycles, which found
-  no difference. A synthesis that the proof follows more easily left 68
-  points and cost 23.5 ps of setup in the flow, so it was not taken (run 27).
-- 106 of the die's 360 DRC windows were never drawn on the grade's layout by
-  run 29's draw or the twelve seeds of run 30. 62 of them hold no logic
-  cell, and the other 44 hold 2.6% of the logic cells and 69 of the 504
-  spare cells.
-- Logic power is 21.90 mW, 0.60 mW above release 1.1, against the 0.5 mW that
-  the ECO was to keep to. By the power report, the new CRC and adder cells
-  draw 0.24 mW, the 140 new flops 0.21 mW (101 of them are clocked every
-  cycle: the signatures load under an enable, and the add's segment
-  registers have none), the 20 new clock leaves 0.09 mW, and the start cells
-  0.06 mW more from the new loads on the record nets (run 22). A clock gate on
-  the signatures would save about a tenth of that, and was not tried in the
-  frozen tree.
-- 102 of the die's 360 DRC windows were never drawn by run 22's draw or the
-  twelve seeds of run 23. 60 of them hold no logic cell, and the other 42
-  hold 1.8% of the logic cells, none that the ECO added.
-- Three mutants survive (27 of 30 caught, 20 of 20 in control logic, run
-  22), the same three as in release 1.1, and none in the new logic. One drops
-  the reset term in the clock gate of register-file entry 10, whose flops
-  have no reset and are always written before they are read. One leaves the
-  first flop of the ring-reset synchronizer on `clk` never reset: the core's
-  acknowledge follows the synchronized request within a cycle and every new
-  request reloads the snapshot before the ring copies it. The third holds
-  `next_single[1]` of the stream engine's next-cell descriptor at 0 in the
-  step that first writes it, and step 4 always writes it again before use.
-  No port shows any of them, so no test can catch them.
-- The register clock skew at SS rose from 34.5 to 55.5 ps (limit 60 ps),
-  because the new flops under the count unit's update gate hang on new leaves
-  after the latest start sinks. The models' latest `clk` insertion moved with
-  it (+19.8 ps at SS), which the integration notes give.
-- The starting utilization is 45.5% on the outline frozen at 46.05%, and the
-  block has 48,872 logic cells against about 50,000. `MATCH_UNITS` is at its
-  top of 12, and no logic is added to reach a size.
+  no difference (run 38). A synthesis that the proof follows more easily left
+  68 points and cost 23.5 ps of setup in the flow, so it was not taken
+  (run 27).
+- Run 32's census of buffers by kind and cause covered release 1.4's
+  layouts and was not repeated on release 1.5's. The flow's 10 ps hold
+  margin on scan links between different clock nets, which caused most of
+  those buffers, is unchanged.
+- Three of sign-off's mutants survive on both parts (27 of 30 caught, 20 of
+  20 in control logic, run 39), the same three as since release 1.1. One
+  drops the reset term in the clock gate of register-file entry 10, whose
+  flops have no reset and are always written before they are read. One
+  leaves the first flop of the ring-reset synchronizer on `clk` never reset:
+  the core's acknowledge follows the synchronized request within a cycle and
+  every new request reloads the snapshot before the ring copies it. The third
+  holds `next_single[1]` of the stream engine's next-cell descriptor at 0 in
+  the step that first writes it, and step 4 always writes it again before
+  use. No port shows any of them, so no test can catch them.
+- The starting utilization is 45.5% at 1.0 GHz and 46.0% on the grade, on
+  the outline frozen at 46.05%, and the block has 48,682 logic cells against
+  about 50,000. `MATCH_UNITS` is at its top of 12, and no logic is added to
+  reach a size.
 - The block's drop is measured with every M9 strap as an ideal source. The
   chip must feed each strap along its length (the integration notes give the
   feed), and the drop along M9 inside the outline is the chip's.
@@ -222,15 +234,12 @@ Open or unchecked, with the reason:
   so they are estimates in both parts.
 - `scan_en` is held constant in both modes, so sign-off checks its tree for
   slew but never times its delay. `scripts/scan_en_delay.tcl`
-  (`make eco-scan-en-delay`) measures it on release 1.2's final layout at
-  SS, without derate: 1.97 ns to the last of its 17,725 pins, and 2.04 ns
-  with the worst SE setup, against half the 10 ns shift period (run 25).
-  Release 1.1 gave 1.96 ns to 17,585 pins (run 18). On the grade's final
-  layout it gives 2.20 ns to the last of 17,781 pins, and 2.27 ns with the
-  worst SE setup (run 26).
-- Release 1.2's spare flops are not scan flops, so a change that uses one
-  must add it to a chain. The grade's spare flops are scan flops (`SDFHx1`,
-  one sized up to `SDFHx2`), already in the `clk` chains.
+  (`make FROM=bugfix scan-en-delay`) measures it at SS without derate: 2.01 ns
+  with the worst SE setup over 17,791 pins at 1.0 GHz and 2.16 ns on the
+  grade, against half the 10 ns shift period (run 38).
+- `make signoff-releases`, the sign-offs of releases 1.2 to 1.4, was not run
+  at this commit. Releases 1.2 and 1.3 were last signed off by run 31 and
+  release 1.4 by run 37.
 
 ## Known weaknesses
 
@@ -246,15 +255,16 @@ Open or unchecked, with the reason:
   in the netlist runs of gatesim.
 - The whole flow's time depends on the routing: on an outline 0.6 um larger
   (run 07) it took 71 minutes instead of about eight.
-- The worst setup paths are the match units' M1 subtract and compare from
-  the M0 registers to `distance_1`, which leave +107 to +130 ps at SS (runs 18
-  and 22); a faster subtractor would be the first change if the clock had to
-  rise. The signature's S1 CRC path is next, at about +93 ps in the flow's
-  own extraction. The grade met 833 ps without that change (run 26).
-- The ECO finds changed registers with the equivalence checker on the two
-  synthesized netlists and copies whole cones, so logic that an unchanged
-  register shares with a changed one is duplicated (the ID and STATUS read
-  mux, for one).
+- The worst setup paths at 1.0 GHz are the match units' M1 subtract and
+  compare from the M0 registers to `distance_1` (+115.3 ps at SS, run 38); a
+  faster subtractor would be the first change if the clock had to rise. On
+  the grade the pair output's `pair_ready` path now limits (+42.6 ps).
+- The functional ECO finds changed registers with the equivalence checker on
+  the two synthesized netlists and copies whole cones, so logic that an
+  unchanged register shares with a changed one is duplicated (the ID and
+  STATUS read mux, for one). It matches registers by their synthesized
+  names, so it can't start from a layout whose logic sits in spare cells,
+  which is why release 1.5 is a new layout.
 - `scripts/ir_budget.py` splits the drop along the path from sign-off's
   tables. Its sums agree with the voltage table within 10% at the worst
   standard cells (8% high at run 16's worst VDD pin); the table gives one
@@ -270,65 +280,57 @@ The test command, which CI runs from a clean checkout, is
 
     make test
 
-It runs eight steps. On a clean clone of commit a77dcbf with an empty HOME
-and build folder (`.ci/run`), beside five DRC draws of two cores each, it
-took 19 minutes 3 seconds (8 passed, 0 failed). On a clean clone of commit
-136f874 with nothing else running it took 15 minutes 25 seconds. Nothing was
-moved out of CI to make room for the grade's two steps.
+It runs eight steps. On a clean clone of commit ba6bc92 with an empty HOME and
+build folder (`.ci/run`), beside two partial sign-offs, it took 20 minutes 50
+seconds (8 passed, 0 failed).
 
 It runs the bench, coverage and mutant checks of the sign-off command on
-release 1.4's sources (`FROM=metal`: the frozen sources with release 1.2's
-patches in `eco/`, then the patch in `eco/metal/` on a copy of their own under
-`build/metal/src`), and the CRC distance test. It then runs, on release 1.2's
-sources (`FROM=eco`), the flow through global placement with every pin from
+release 1.5's sources (`FROM=bugfix`: the frozen sources with release 1.2's
+patch in `eco/`, release 1.4's in `eco/metal/` and release 1.5's in
+`eco/bugfix/`, each on a copy of its own, the last under
+`build/bugfix/src`), and the CRC distance test. It then runs, on the same
+sources, the 1.0 GHz flow through global placement with every pin from
 `flow/pins.txt` and its constraint, macro and supply checks, the early
 sign-off on the placed design, the equivalence proof of the placed netlist
 against the RTL, and the floorplan, pin and scan check, and last the grade's
-flow (`FROM=grade`) through global placement with its placed checks in both
-modes and the early sign-off of `signoff/posadas_clb_1200.toml`. Left out
-of CI, with `make signoff` and the run records covering them: the metal ECO
-of each part, because both routed starts and both ECOs took 13 minutes on
-eight threads (run 33) on top of CI's 15 to 25, and `make metal-mutants`,
-which took 20 minutes on four jobs (run 36).
+flow (`FROM=bugfix_grade`) through global placement with its placed checks
+in both modes and its early sign-off. Left out of CI, with `make signoff`
+and the run records covering them: the routed layouts (about 4 minutes each
+on eight threads, run 38, but their sign-off takes most of an hour a part)
+and `make bugfix-mutants`, which took 17 minutes 34 seconds on four jobs
+(run 40).
 
-`make signoff` signs off the two parts of release 1.4 in turn and prints the
-time of each. `make signoff-metal` builds the 1.0 GHz chain: release 1.1's
-layout from the frozen sources, held to its released final DEF, then release
-1.2's functional ECO (`make functional-eco`), held to release 1.2's final DEF
-(sha256 9a40dbc0...), then the metal ECO (`make metal-eco`) and its views
-(`make metal-views`). It runs the whole sign-off of
-`signoff/posadas_clb_metal.toml` and then the project's own checks
-(`metal-check-targets`, `metal-scan-shift`, `metal-scan-en-delay`,
-`metal-reset-x`, `metal-check-model` on both timing models,
-`metal-check-model-bad`, which must see the model check fail on a model with
-one slowed arc, `metal-map-bad`, which must see the ECO refuse a map that
-reuses a spare and one that leaves a new net without a load,
-`metal-scan-mux-bad`, which must see check-targets fail on a scan mux
-fed from the tie, and `crc-distance`). `make signoff-metal-grade` builds the
-grade from release 1.2's sources, holds it to release 1.3's final DEF (sha256
-a76af886...), runs its metal ECO (`make metal-eco-grade`) and views, the whole
-sign-off of `signoff/posadas_clb_metal_1200.toml`, and the same checks on the
-grade (`metal-check-targets-grade`, `metal-scan-shift-grade`,
-`metal-scan-en-delay-grade`, `metal-check-model-grade`).
+`make signoff` signs off the two parts of release 1.5 in turn and prints the
+time of each. `make signoff-bugfix` first builds release 1.1's layout and
+release 1.2's functional ECO (`make functional-eco`), whose final DEF holds
+the pins and outline that sign-off's frozen check compares with, then lays
+out release 1.5 at 1.0 GHz and writes its views (`make bugfix-views`). It
+runs the whole sign-off of `signoff/posadas_clb_bugfix.toml` and then the
+project's own checks: check-layout, check-targets, scan-shift,
+scan-en-delay, reset-x and check-model on both timing models, all under
+`FROM=bugfix`, `bugfix-check-model-bad`, which must see the model check
+fail on a model with one slowed arc, and `crc-distance`. `make
+signoff-bugfix-grade` does the same for the grade with
+`signoff/posadas_clb_bugfix_1200.toml` and `FROM=bugfix_grade`.
 `SIGNOFF_FLAGS=--release` applies the release bars. On a clean checkout of
-commit a77dcbf `signoff-metal` took 82 minutes 49 seconds and
-`signoff-metal-grade` 67 minutes 29 seconds, 150 minutes 18 seconds in all,
-with six cores for sign-off beside four DRC draws of two cores each (run 37).
-`make metal-drc-windows` and `make metal-drc-windows-grade` list the DRC
-windows that hold a rerouted wire against sign-off's own draw and the seeds
-under `build/signoff`, and fail while one is undrawn.
+commit d11e4ee `signoff-bugfix` took 80 minutes 26 seconds with six cores for
+sign-off beside two DRC draws of two cores each (run 42). The
+checkout stood where no locked limits were beside it, so lock was not
+applicable in that run. It passed at this commit on both configurations
+(`signoff run ... --only lock`).
 
-Releases 1.2 and 1.3, the starts of release 1.4, stay buildable at this
-commit (`make functional-eco`, `make FROM=grade final`) and keep their
-sign-offs: `make signoff-releases` runs `signoff-eco` and `signoff-grade`,
-the release sign-off of run 31. On a clean checkout of commit 423d970
-`signoff-eco` took 77 minutes 12 seconds and `signoff-grade` 70 minutes 33
-seconds, with six cores for sign-off beside five DRC draws (run 31).
+Releases 1.2, 1.3 and 1.4 stay buildable at this commit (`make
+functional-eco`, `make FROM=grade final`, `make metal-eco`, `make
+metal-eco-grade`) and keep their sign-offs: `make signoff-releases` runs
+`signoff-eco`, `signoff-grade`, `signoff-metal` and `signoff-metal-grade`.
 Each stage keeps its database under `build/` and is redone only when the
 content of its inputs changes. The thread count is part of each stage's
-stamp, so a different `THREADS` redoes every stage. `make eco-mutants` and
-`make metal-mutants` run the project's mutants of release 1.2's and release
-1.4's new logic against the bench, outside CI.
+stamp, so a different `THREADS` redoes every stage. `make eco-mutants`,
+`make metal-mutants` and `make bugfix-mutants` run the project's mutants of
+the new logic of releases 1.2, 1.4 and 1.5 against the bench, outside CI.
+`make metal-drc-windows` and `make metal-drc-windows-grade` list release
+1.4's DRC windows that hold a rerouted wire against the draws under
+`build/signoff`.
 
 Releases 1.0 and 1.1 rebuild from their own commits (ef0c43b and 3a42327)
 with `make signoff`. Release 1.1's layout also rebuilds at this commit with
@@ -351,13 +353,13 @@ Tools needed:
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `models/` | simulation models of the two SRAM macros |
 | `tb/` | reference model and self-checking testbench |
-| `eco/` | the patch of release 1.2 to the frozen RTL, testbench and reference model, and in `eco/metal/` release 1.4's patch and the spare maps of both parts |
-| `tests/` | four-state reset run, scan shift simulation, bad inputs of the layout, model and metal ECO checks, the CRC distance test and the mutants of release 1.2's and release 1.4's new logic |
+| `eco/` | the patch of release 1.2 to the frozen RTL, testbench and reference model, in `eco/metal/` release 1.4's patch and the spare maps of both parts, and in `eco/bugfix/` release 1.5's RTL and testbench patches |
+| `tests/` | four-state reset run, scan shift simulation, bad inputs of the layout, model and metal ECO checks, the CRC distance test and the mutants of the new logic of releases 1.2, 1.4 and 1.5 |
 | `constraints/` | SDC for the functional and scan shift modes, with the grade's own pair |
-| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, fix, final and view scripts, the functional ECO's patch stage, the spare cells, the metal ECO and its final stage, and the pin list |
+| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, fix, final and view scripts, the functional ECO's patch stage, the spare cells, the metal ECO and its final stage, the settings of the grade and of release 1.5 at 1.0 GHz, and the pin list |
 | `scripts/` | the project's own layout, target and timing model checks, the DRC window report, the drop budget, track share and drop map of the power grid, the ECO's cone writer and map, and the pin list writer |
 | `tools/` | the tool-specific make include and scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, design review, integration notes and release note |
-| `views/` | the LEF of every part and release 1.2's SS and FF timing models (`make release-views`), the grade's in `views/1200/` (`make grade-release-views`), and release 1.4's in `views/metal/` and `views/metal/1200/` (`make metal-release-views`, `make metal-release-views-grade`) |
+| `views/` | the LEF of every part and release 1.2's SS and FF timing models (`make release-views`), the grade's in `views/1200/` (`make grade-release-views`), release 1.4's in `views/metal/` and `views/metal/1200/` (`make metal-release-views`, `make metal-release-views-grade`), and release 1.5's in `views/bugfix/` and `views/bugfix/1200/` (`make bugfix-release-views`, `make bugfix-release-views-grade`) |
 | `runs/` | run table, run records and sign-off excerpts |
