@@ -49,7 +49,7 @@ where they moved.
 | pair throughput | 95% of twelve tests a cycle at 12 units (11,400 per kcycle) | 11,749 (run 39, bench workload) | 11,749 (run 39) |
 | function | bit-exact against the reference model; the configuration and bad-frame rules of the interface specification | 12 bench runs pass on the RTL, among them `apply_open`, `apply_stream` and `last_offset`; every run also passes on the synthesized and the final netlists (run 39, bench and gatesim) | the same on the grade's netlists (run 39) |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% of lines and branches; 27 of 30 and 20 of 20; 7 of 7 of the project's mutants of the mended logic (run 39, coverage and mutants; run 40, `make bugfix-mutants`) | 100% of lines and branches; 27 of 30 and 20 of 20 (run 39) |
-| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on sign-off's draw and seeds 1 and 2, 154 of 360 windows; LVS clean (run 38, drc and lvs; run 41) | DRC 0 beyond the stock classes on sign-off's draw and seeds 1 and 2, 158 of 360 windows; LVS clean (run 38; run 41) |
+| DRC and LVS | no error beyond a stock block's | DRC 0 markers beyond the stock classes on sign-off's draw and seeds 1 to 4, 203 of 360 windows; LVS clean (run 38, drc and lvs; run 41) | DRC 0 beyond the stock classes on sign-off's draw and seeds 1 and 2, 158 of 360 windows; LVS clean (run 38; run 41) |
 | equivalence | routed netlist equal to the RTL | equiv proved against the synthesis of release 1.5's sources; rtl proved all points but 82 of 53,272 (`u_count.crc_value`), which rest on sign-off's 64 random runs of 20,000 cycles (run 38, sign-off equiv and rtl) | equiv proved; rtl all but 83 of 53,272, on random runs (run 38) |
 | logic power | the project's bar: within 5% of release 1.4's 21.90 mW and 27.16 mW | 21.95 mW (1.4: 21.90) (run 38, power) | 27.21 mW (1.4: 27.16) (run 38, power) |
 | register clock skew | at SS, at most 60 ps at 1.0 GHz and 50 ps for the grade | 36.9 ps over 17,135 registers (1.4: 55.5) (run 38, check-targets) | 25.3 ps over 17,135 registers (1.4: 30.2) (run 38) |
@@ -172,7 +172,7 @@ bit for bit, and the hand-off views built by make and compared by sign-off.
 Open or unchecked, with the reason:
 
 - Sign-off's DRC draws 72 of the die's 360 windows a run. Release 1.5's
-  layouts are new, so no earlier draw covers them. The draws of run 41 (sign-off's own and seeds 1 and 2 of each part) cover 154 and 158 of the 360 windows, which hold 68.6% and 70.9% of the logic cells, all with no marker beyond the stock classes. A full-die
+  layouts are new, so no earlier draw covers them. The draws of run 41 (sign-off's own, seeds 1 to 4 at 1.0 GHz and 1 and 2 on the grade) cover 203 and 158 of the 360 windows, which hold 86.3% and 70.9% of the logic cells, all with no marker beyond the stock classes. A full-die
   run of the deck was not made.
 - ID still reads 0xC1B0030C, so software can't tell release 1.5 from
   release 1.4 by the ID register. The mends add no feature, and a new
