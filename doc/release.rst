@@ -47,10 +47,10 @@ nothing else. ID still reads 0xC1B0030C.
   pair tests per kcycle.
 * The release sign-off, ``make signoff SIGNOFF_FLAGS="--release -j 6"`` on a
   clean checkout of commit d11e4ee with an empty build folder (run 42),
-  rebuilt the 1.0 GHz layout byte for byte (final DEF 90d37e8a...) and gave
-  SIGNOFF PASS with 30 checks under the release bars, lock not applicable
-  there, and every project check passed, in 80 min 26 s.
-  The grade's part of the same run had not ended at this commit.
+  rebuilt both layouts byte for byte (final DEFs 90d37e8a... and
+  e818a2c3...), and each part gave SIGNOFF PASS with 30 checks under the
+  release bars, lock not applicable there, and passed every project check.
+  It took 80 min 26 s for the 1.0 GHz part and 71 min 44 s for the grade.
 
 These stay open at release 1.5:
 
@@ -64,6 +64,7 @@ These stay open at release 1.5:
 * Sign-off's rtl check rests 82 and 83 points of ``u_count.crc_value`` on
   its random runs, as in earlier releases.
 * The memory figures, power and drop included, are estimates.
+
 Release 1.4
 ===========
 

@@ -21,4 +21,16 @@ limits were beside it, so lock was not applicable there. ``signoff run ...
 a8b0a44, whose configurations and limits are those of d11e4ee. The excerpt
 is 42_signoff_excerpt.txt.
 
-The grade's part of the run had not ended at this commit.
+``signoff-bugfix-grade`` then laid out the grade. Its final DEF equals run
+38's byte for byte (sha256 e818a2c3...), and it ended::
+
+    SIGNOFF PASS posadas_clb_bugfix_1200: 30 passed; not applicable: lock, antenna, levels, faults
+    signoff-bugfix-grade took 4304 s
+
+with every project check passing: check-layout, check-targets, scan-shift,
+scan-en-delay, reset-x and check-model. record passed here too. The whole
+run took 152 min 10 s.
+
+Not judged here: DRC beyond sign-off's own draw (run 41), and the sign-offs
+of releases 1.2 to 1.4 (``make signoff-releases``), which were not run at
+this commit.

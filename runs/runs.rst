@@ -435,6 +435,17 @@ the standard-cell area without macros.
      -
      - 41_drc_seeds.rst, 41_drc_windows.txt, 41_drc_windows_1200.txt
 
+   * - 42 release sign-off of release 1.5, both parts, make signoff from a clean checkout
+     - d11e4ee
+     - GDS, SIGNOFF PASS under the release bars for both parts, project checks pass
+     - +115.3; +42.6 (grade)
+     - 0
+     - +8.8; +8.7 (grade)
+     - 0
+     - 0
+     - 11,515; 11,513 (grade)
+     - 42_release_signoff.rst, 42_signoff_excerpt.txt
+
 runs/signoff.csv holds the main figures of the last whole run of each part, written by
 ``signoff run --record``; sign-off's check ``record`` compares later runs
 with it.

@@ -16,7 +16,7 @@ hard macro in ASAP7 with nine SRAM macros, and it comes in two parts: one at
 The picture is release 1.5's layout of the 1.0 GHz part, and the grade's is
 `runs/layout_1200.png`.
 
-**Release 1.5** mends two function faults of release 1.4 on both parts, with no new feature (ID still reads 0xC1B0030C). A set that reaches the core now closes the input at once, so the first record accepted after it always starts a frame on the new set. Release 1.4 could still take a record one or two `clk` edges later. A frame whose last cell (n_x · n_y · n_z − 1) ends at an offset other than the record count is now flagged bad on every grid. Release 1.4 compared cell 255, so on grids under 256 cells such a frame streamed. The RTL and testbench changes are patches in `eco/bugfix/` on a copy of release 1.4's sources (`FROM=bugfix`), and the bench tests `apply_open`, `apply_stream` and `last_offset` fail on release 1.4's RTL and pass on release 1.5's. The last-cell compare is too large for a metal-only change, so both parts are new layouts by the full flow on release 1.2's outline, pins and grid (`make bugfix-layout`, `make bugfix-layout-grade`, run 38), with the LEF byte for byte `views/posadas_clb.lef`, new timing models in `views/bugfix/` and fresh spare cells. The plan's section Release 1.5 and rows F1 and F2 of [doc/design_review.rst](doc/design_review.rst) give the design. The release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit d11e4ee with an empty build folder (run 42), gave SIGNOFF PASS with 30 checks under the release bars for the 1.0 GHz part and passed all its project checks. The grade's part of run 42 had not ended at this commit, so the grade is signed off by the partial runs 38 and 39 only. [signoff/pending](signoff/pending) is empty.
+**Release 1.5** mends two function faults of release 1.4 on both parts, with no new feature (ID still reads 0xC1B0030C). A set that reaches the core now closes the input at once, so the first record accepted after it always starts a frame on the new set. Release 1.4 could still take a record one or two `clk` edges later. A frame whose last cell (n_x · n_y · n_z − 1) ends at an offset other than the record count is now flagged bad on every grid. Release 1.4 compared cell 255, so on grids under 256 cells such a frame streamed. The RTL and testbench changes are patches in `eco/bugfix/` on a copy of release 1.4's sources (`FROM=bugfix`), and the bench tests `apply_open`, `apply_stream` and `last_offset` fail on release 1.4's RTL and pass on release 1.5's. The last-cell compare is too large for a metal-only change, so both parts are new layouts by the full flow on release 1.2's outline, pins and grid (`make bugfix-layout`, `make bugfix-layout-grade`, run 38), with the LEF byte for byte `views/posadas_clb.lef`, new timing models in `views/bugfix/` and fresh spare cells. The plan's section Release 1.5 and rows F1 and F2 of [doc/design_review.rst](doc/design_review.rst) give the design. The release sign-off, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit d11e4ee with an empty build folder (run 42), rebuilt both layouts byte for byte and gave SIGNOFF PASS with 30 checks under the release bars for each part, and every project check of both passed. [signoff/pending](signoff/pending) is empty.
 
 **Release 1.4** adds STATUS[5], idle, for the node's power controller, which may stop `clk` of a binner that has no work in flight, and raises the ID revision to 0x03 (ID reads 0xC1B0030C). The interface specification defines idle by the work that a clock stop would lose and gives a case table, and the testbench reads STATUS[5] in every case (test `idle`). The change went onto both released layouts as a metal-only ECO: release 1.2's at 1.0 GHz (`make metal-eco`, run 33) and release 1.3's grade (`make metal-eco-grade`, run 34). Each start is rebuilt by make and held to its released final DEF by sha256, and spare cells already placed carry the new logic, with no cell added, removed, moved or resized and the fill kept. The plan and its review are in [doc/plan.rst](doc/plan.rst) (section Metal-only ECO (release 1.4)) and [doc/design_review.rst](doc/design_review.rst) (rows M1 to M3 and E1 to E8). The release sign-off of both parts, `make signoff SIGNOFF_FLAGS="--release -j 6"` on a clean checkout of commit a77dcbf with an empty build folder (run 37), rebuilt both chains and both ECOs byte for byte, gave SIGNOFF PASS with 31 checks under the release bars for each part with the figures of runs 33 and 34, and passed every project check of both. [signoff/pending](signoff/pending) is empty.
 
@@ -29,7 +29,7 @@ The picture is release 1.5's layout of the 1.0 GHz part, and the grade's is
 Every figure names its run. Release 1.5's figures come from runs 38 (layout,
 logic and timing checks of both parts) and 39 (function, power and drop),
 partial sign-offs that together ran every check and recorded the figures.
-Run 42, the release sign-off from a clean checkout of commit d11e4ee, rebuilt the 1.0 GHz layout byte for byte and gave the same figures in every check. The grade's part of run 42 had not ended at this commit. Release 1.4's figures (runs 33 and 34) stand beside
+Run 42, the release sign-off from a clean checkout of commit d11e4ee, rebuilt both final layouts byte for byte and gave the same figures in every check. Release 1.4's figures (runs 33 and 34) stand beside
 where they moved.
 
 | target | specification | 1.0 GHz, release 1.5 | 1.2 GHz grade, release 1.5 |
@@ -314,7 +314,8 @@ signoff-bugfix-grade` does the same for the grade with
 `signoff/posadas_clb_bugfix_1200.toml` and `FROM=bugfix_grade`.
 `SIGNOFF_FLAGS=--release` applies the release bars. On a clean checkout of
 commit d11e4ee `signoff-bugfix` took 80 minutes 26 seconds with six cores for
-sign-off beside two DRC draws of two cores each (run 42). The
+sign-off beside two DRC draws of two cores each, and `signoff-bugfix-grade`
+71 minutes 44 seconds, 152 minutes 10 seconds in all (run 42). The
 checkout stood where no locked limits were beside it, so lock was not
 applicable in that run. It passed at this commit on both configurations
 (`signoff run ... --only lock`).
